@@ -792,6 +792,13 @@ module noc_slice
 
   end
 
-  assign idle = &{port_idle, reorder_idle, egress_idle};
+  // idle is registered because the units lie across the whole die from the registers
+  always_ff @(posedge noc_clk) begin
+    if (!noc_rst_sync_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= &{port_idle, reorder_idle, egress_idle};
+    end
+  end
 
 endmodule
