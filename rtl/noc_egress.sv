@@ -98,14 +98,15 @@ module noc_egress
     logic [1:0]       resp;
   } write_response_t;
 
-  // Every header and data flit holds a reserved place, so both input skids are
-  // drained unconditionally and their ready stays high after reset.
+  // Every header and data flit holds a reserved place, so both inputs are
+  // drained unconditionally and their ready stays high after reset. The header
+  // is registered here because it arrives from the merge in the switch.
   logic         header_valid;
   header_flit_t header;
 
-  noc_skid #(
+  noc_pipe #(
     .WIDTH(HEADER_W)
-  ) header_skid (
+  ) header_input (
     .clk,
     .rst_n,
     .in_valid(hdr_valid),

@@ -15,7 +15,7 @@ package noc_pkg;
   localparam int MLEN_W = 2;
 
   // slots, tags and credits
-  localparam int ROB_SLOTS = 32;
+  localparam int ROB_SLOTS = 24;
   localparam int TAGS = 32;
   localparam int TAG_W = 5;
   localparam int WSLOTS_PER_PORT = 8;
