@@ -397,14 +397,14 @@ module noc_egress
     .out_data(head)
   );
 
-  // write data input
+  // write data input, registered for the same reason as the header
   logic              data_in_valid;
   data_flit_t        data_in;
   logic [SLOT_W-1:0] data_slot;
 
-  noc_skid #(
+  noc_pipe #(
     .WIDTH(DATA_FLIT_W)
-  ) data_skid (
+  ) data_input (
     .clk,
     .rst_n,
     .in_valid(data_valid),

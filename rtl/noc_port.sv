@@ -396,12 +396,70 @@ module noc_port
   end
 
   // resource check
-  logic [1:0] holds_all;
+  // Whether the head sub-request holds its credits and waits for no earlier one is registered per lane, so only
+  // the reorder unit's offer and the same-line conflicts are left in front of the lane choice. The next value is
+  // found for both outcomes of this cycle's choice and picked by it at the end.
+  logic [1:0]         entering_valid;
+  logic [1:0]         entering_channel;
+  logic [1:0]         entering_follows;
+  logic [1:0]         waiting_clear;
+  logic [1:0]         conflict_any;
+  logic [1:0]         credit_kept [2];
+  logic [1:0]         credit_spent [2];
+  logic [1:0]         eligible_moved [2];
+  logic [1:0]         eligible_stayed [2];
+  logic [1:0]         eligible [2];
+  logic [COUNT_W-1:0] read_left [2];
+  logic [COUNT_W-1:0] write_left [2];
 
-  assign holds_all[READ] = request_valid[READ] && rd_alloc_ready && read_credits[request[READ].channel] != '0 &&
-                           !blocked[READ];
-  assign holds_all[WRITE] = request_valid[WRITE] && wr_alloc_ready && write_credits[request[WRITE].channel] != '0 &&
-                            slot_free[request[WRITE].channel] != '0 && !blocked[WRITE];
+  always_comb begin
+    for (int d = 0; d < 2; d++) begin
+      entering_valid[d] = hold_valid[d] || burst_valid[d];
+      entering_channel[d] = hold_valid[d] ? hold[d].channel : split[d].channel;
+      entering_follows[d] = hold_valid[d] ? follows_hold[d] : follows_split[d];
+      waiting_clear[d] = !(follow[d] && !(done_valid[d] && done_tag[d] == follow_tag[d]));
+      conflict_any[d] = conflict[d] != '0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      read_left[c] = read_credits[c] + COUNT_W'(credit[c].read_entry_free);
+      write_left[c] = write_credits[c] + COUNT_W'(credit[c].write_entry_free);
+      credit_kept[READ][c] = read_left[c] != '0;
+      credit_kept[WRITE][c] = write_left[c] != '0 && (slot_free[c] | slot_return[c]) != '0;
+      if (request[READ].channel == c[0]) begin
+        credit_spent[READ][c] = read_left[c] != COUNT_W'(1);
+      end else begin
+        credit_spent[READ][c] = credit_kept[READ][c];
+      end
+      if (request[WRITE].channel == c[0]) begin
+        credit_spent[WRITE][c] = write_left[c] != COUNT_W'(1) &&
+                                 ((slot_free[c] & ~slot_pick[c]) | slot_return[c]) != '0;
+      end else begin
+        credit_spent[WRITE][c] = credit_kept[WRITE][c];
+      end
+    end
+    for (int d = 0; d < 2; d++) begin
+      for (int c = 0; c < 2; c++) begin
+        eligible_moved[d][c] = entering_valid[d] && entering_channel[d] == c[0] && !entering_follows[d] &&
+                               credit_spent[d][c];
+        if (request_valid[d]) begin
+          eligible_stayed[d][c] = request[d].channel == c[0] && waiting_clear[d] && credit_kept[d][c];
+        end else begin
+          eligible_stayed[d][c] = entering_valid[d] && entering_channel[d] == c[0] && credit_kept[d][c];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eligible[READ] <= '0;
+      eligible[WRITE] <= '0;
+    end else begin
+      for (int d = 0; d < 2; d++) begin
+        eligible[d] <= go[d] ? eligible_moved[d] : eligible_stayed[d];
+      end
+    end
+  end
 
   assign rd_alloc_valid = go[READ];
   assign rd_alloc_id = request[READ].id;
@@ -429,8 +487,8 @@ module noc_port
   };
 
   for (genvar c = 0; c < 2; c++) begin : lane
-    assign lane_request[c][READ] = holds_all[READ] && request[READ].channel == c[0];
-    assign lane_request[c][WRITE] = holds_all[WRITE] && request[WRITE].channel == c[0];
+    assign lane_request[c][READ] = eligible[READ][c] && rd_alloc_ready && !conflict_any[READ];
+    assign lane_request[c][WRITE] = eligible[WRITE][c] && wr_alloc_ready && !conflict_any[WRITE];
 
     noc_rr_arbiter #(.N(2)) arbiter (
       .clk, .rst_n,
@@ -550,6 +608,13 @@ module noc_port
       assert (!hold_valid[WRITE] || request_valid[WRITE]);
       assert (!go[READ] || !entry_valid[READ][rd_alloc_slot]);
       assert (!go[WRITE] || !entry_valid[WRITE][wr_alloc_tag]);
+      for (int c = 0; c < 2; c++) begin
+        assert ((eligible[READ][c] && !conflict_any[READ]) ==
+                (request_valid[READ] && request[READ].channel == c[0] && read_credits[c] != '0 && !blocked[READ]));
+        assert ((eligible[WRITE][c] && !conflict_any[WRITE]) ==
+                (request_valid[WRITE] && request[WRITE].channel == c[0] && write_credits[c] != '0 &&
+                 slot_free[c] != '0 && !blocked[WRITE]));
+      end
       for (int c = 0; c < 2; c++) begin
         assert (!credit[c].read_entry_free || read_credits[c] != COUNT_W'(QUEUE_CREDITS) || read_spend[c]);
         assert (!credit[c].write_entry_free || write_credits[c] != COUNT_W'(QUEUE_CREDITS) || write_spend[c]);

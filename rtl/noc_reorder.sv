@@ -93,6 +93,12 @@ module noc_reorder #(
   logic [SLOTS-1:0] slot_match;
   logic [SLOTS-1:0] match_live;
   logic [WIDE-1:0]  match_wide;
+  logic             new_slot_valid;
+  logic [SLOTS-1:0] new_slot_onehot;
+  logic [SLOTS-1:0] new_slot_mask;
+  logic [5:0]       new_slot_id;
+  logic [1:0]       new_slot_len;
+  logic             new_slot_last;
   logic             free_valid;
   logic [4:0]       free_slot;
   logic [SLOTS-1:0] free_onehot;
@@ -130,10 +136,29 @@ module noc_reorder #(
     end
   end
 
-  // youngest slot of the same id
+  // The slot tables are written one cycle after the allocation, from this copy, which keeps the port's lane choice
+  // off their enables. The busy bit and the next offer are still updated in the allocation cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      new_slot_valid <= 1'b0;
+    end else begin
+      new_slot_valid <= alloc_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    new_slot_onehot <= alloc_onehot;
+    new_slot_id <= rd_alloc_id;
+    new_slot_len <= rd_alloc_len;
+    new_slot_last <= rd_alloc_last;
+  end
+
+  assign new_slot_mask = new_slot_valid ? new_slot_onehot : '0;
+
+  // youngest slot of the same id, where the tables already hold every older allocation
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_match[s] = slot_busy[s] && slot_tail[s] && slot_id[s] == rd_alloc_id;
+      slot_match[s] = slot_busy[s] && slot_tail[s] && !new_slot_onehot[s] && slot_id[s] == new_slot_id;
     end
     match_live = slot_match & ~free_onehot;
     match_wide = '0;
@@ -346,7 +371,7 @@ module noc_reorder #(
     for (int s = 0; s < SLOTS; s++) begin
       head_now[s] = slot_head[s] || (free_valid && slot_busy[s] && slot_pred[s] == free_slot);
       follows[s] = current_valid && !slot_head[s] && slot_pred[s] == current_slot;
-      ready_next[s] = slot_kept[s]
+      ready_next[s] = slot_kept[s] && !new_slot_mask[s]
                       && !(slot_claimed[s] || (start && start_grant[s]))
                       && (slot_written[s][0] || arrive_onehot[s])
                       && (head_now[s] || (follows[s] && finishing));
@@ -365,13 +390,13 @@ module noc_reorder #(
     end else begin
       slot_ready <= ready_next;
       for (int s = 0; s < SLOTS; s++) begin
-        if (alloc_fire && alloc_onehot[s]) begin
+        if (new_slot_mask[s]) begin
           slot_head[s] <= !(|match_live);
           slot_tail[s] <= 1'b1;
           slot_claimed[s] <= 1'b0;
           slot_written[s] <= '0;
         end else begin
-          if (alloc_fire && slot_match[s]) begin
+          if (new_slot_valid && slot_match[s]) begin
             slot_tail[s] <= 1'b0;
           end
           if (head_now[s]) begin
@@ -390,10 +415,10 @@ module noc_reorder #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (alloc_fire && alloc_onehot[s]) begin
-        slot_id[s] <= rd_alloc_id;
-        slot_len[s] <= rd_alloc_len;
-        slot_last[s] <= rd_alloc_last;
+      if (new_slot_mask[s]) begin
+        slot_id[s] <= new_slot_id;
+        slot_len[s] <= new_slot_len;
+        slot_last[s] <= new_slot_last;
         slot_pred[s] <= encode(match_wide);
       end
       // later beats overwrite their own entries, so every unwritten entry can take this response
@@ -554,6 +579,11 @@ module noc_reorder #(
   logic [TAGS-1:0] tag_first_if_taken;
   logic [TAGS-1:0] tag_match;
   logic [TAGS-1:0] tag_match_live;
+  logic            new_tag_valid;
+  logic [TAGS-1:0] new_tag_onehot;
+  logic [TAGS-1:0] new_tag_mask;
+  logic [5:0]      new_tag_id;
+  logic            new_tag_last;
   logic            release_valid;
   logic [4:0]      release_tag;
   logic [TAGS-1:0] release_onehot;
@@ -583,9 +613,26 @@ module noc_reorder #(
     end
   end
 
+  // tag tables written one cycle late, as for the read slots
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      new_tag_valid <= 1'b0;
+    end else begin
+      new_tag_valid <= tag_alloc_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    new_tag_onehot <= tag_alloc_onehot;
+    new_tag_id <= wr_alloc_id;
+    new_tag_last <= wr_alloc_last;
+  end
+
+  assign new_tag_mask = new_tag_valid ? new_tag_onehot : '0;
+
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
-      tag_match[t] = tag_busy[t] && tag_tail[t] && tag_id[t] == wr_alloc_id;
+      tag_match[t] = tag_busy[t] && tag_tail[t] && !new_tag_onehot[t] && tag_id[t] == new_tag_id;
     end
     tag_match_live = tag_match & ~release_onehot;
   end
@@ -669,7 +716,7 @@ module noc_reorder #(
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       tag_follows[t] = release_valid && tag_busy[t] && !tag_head[t] && tag_pred[t] == release_tag;
-      tag_candidate[t] = tag_busy[t] && tag_done[t] && !tag_claimed[t]
+      tag_candidate[t] = tag_busy[t] && !new_tag_mask[t] && tag_done[t] && !tag_claimed[t]
                          && (tag_head[t] || tag_follows[t])
                          && (tag_last[t] ? b_room : !tag_tail[t]);
     end
@@ -725,13 +772,13 @@ module noc_reorder #(
       tag_done <= '0;
     end else begin
       for (int t = 0; t < TAGS; t++) begin
-        if (tag_alloc_fire && tag_alloc_onehot[t]) begin
+        if (new_tag_mask[t]) begin
           tag_head[t] <= !(|tag_match_live);
           tag_tail[t] <= 1'b1;
           tag_claimed[t] <= 1'b0;
           tag_done[t] <= 1'b0;
         end else begin
-          if (tag_alloc_fire && tag_match[t]) begin
+          if (new_tag_valid && tag_match[t]) begin
             tag_tail[t] <= 1'b0;
           end
           if (tag_follows[t]) begin
@@ -750,9 +797,9 @@ module noc_reorder #(
 
   always_ff @(posedge clk) begin
     for (int t = 0; t < TAGS; t++) begin
-      if (tag_alloc_fire && tag_alloc_onehot[t]) begin
-        tag_id[t] <= wr_alloc_id;
-        tag_last[t] <= wr_alloc_last;
+      if (new_tag_mask[t]) begin
+        tag_id[t] <= new_tag_id;
+        tag_last[t] <= new_tag_last;
         tag_pred[t] <= encode(tag_match);
         tag_carry[t] <= 2'd0;
       end else if (tag_follows[t] && !release_last) begin
@@ -821,10 +868,10 @@ module noc_reorder #(
   // checks on the downstream responses
   always @(posedge clk) begin
     if (rst_n && arrive_valid) begin
-      assert (slot_busy[arrive.slot] && !arrive_written[slot_len[arrive.slot]]);
+      assert (slot_busy[arrive.slot] && !new_slot_mask[arrive.slot] && !arrive_written[slot_len[arrive.slot]]);
     end
     if (rst_n && done_valid) begin
-      assert (tag_busy[done_flit.tag] && !tag_done[done_flit.tag]);
+      assert (tag_busy[done_flit.tag] && !new_tag_mask[done_flit.tag] && !tag_done[done_flit.tag]);
     end
   end
 

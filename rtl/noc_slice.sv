@@ -224,6 +224,8 @@ module noc_slice
   logic [3:0] reorder_rst_n;
   logic [3:0] switch_rst_n;
   logic [1:0] egress_rst_n;
+  logic [3:0] west_gate_n;
+  logic [1:0] east_gate_n;
 
   for (genvar row = 0; row < 4; row++) begin : g_row_reset
 
@@ -248,6 +250,20 @@ module noc_slice
       .rst_out_n(switch_rst_n[row])
     );
 
+    // The pin gates get their own synchronizer, so each gate input is a flop with a few loads. It is cleared by the
+    // pin and samples the block's synchronized reset, which releases it on the same edge as the units. Synthesis
+    // merges synchronizers of identical inputs, and these differ from the units' in both.
+    logic west_released;
+
+    noc_sync u_west_gate (
+      .clk(noc_clk),
+      .rst_n(noc_rst_n),
+      .data_in(noc_rst_sync_n),
+      .data_out(west_released)
+    );
+
+    assign west_gate_n[row] = test_mode ? noc_rst_n : west_released;
+
   end
 
   for (genvar channel = 0; channel < 2; channel++) begin : g_egress_reset
@@ -258,6 +274,17 @@ module noc_slice
       .test_mode,
       .rst_out_n(egress_rst_n[channel])
     );
+
+    logic east_released;
+
+    noc_sync u_east_gate (
+      .clk(noc_clk),
+      .rst_n(noc_rst_n),
+      .data_in(noc_rst_sync_n),
+      .data_out(east_released)
+    );
+
+    assign east_gate_n[channel] = test_mode ? noc_rst_n : east_released;
 
   end
 
@@ -352,27 +379,27 @@ module noc_slice
   logic [3:0]          s_rlast;
 
   assign s_awvalid = {s3_awvalid, s2_awvalid, s1_awvalid, s0_awvalid};
-  assign {s3_awready, s2_awready, s1_awready, s0_awready} = s_awready & port_rst_n;
+  assign {s3_awready, s2_awready, s1_awready, s0_awready} = s_awready & west_gate_n;
   assign s_awid = {s3_awid, s2_awid, s1_awid, s0_awid};
   assign s_awaddr = {s3_awaddr, s2_awaddr, s1_awaddr, s0_awaddr};
   assign s_awlen = {s3_awlen, s2_awlen, s1_awlen, s0_awlen};
   assign s_awqos = {s3_awqos, s2_awqos, s1_awqos, s0_awqos};
   assign s_wvalid = {s3_wvalid, s2_wvalid, s1_wvalid, s0_wvalid};
-  assign {s3_wready, s2_wready, s1_wready, s0_wready} = s_wready & port_rst_n;
+  assign {s3_wready, s2_wready, s1_wready, s0_wready} = s_wready & west_gate_n;
   assign s_wdata = {s3_wdata, s2_wdata, s1_wdata, s0_wdata};
   assign s_wstrb = {s3_wstrb, s2_wstrb, s1_wstrb, s0_wstrb};
   assign s_wlast = {s3_wlast, s2_wlast, s1_wlast, s0_wlast};
-  assign {s3_bvalid, s2_bvalid, s1_bvalid, s0_bvalid} = s_bvalid & reorder_rst_n;
+  assign {s3_bvalid, s2_bvalid, s1_bvalid, s0_bvalid} = s_bvalid & west_gate_n;
   assign s_bready = {s3_bready, s2_bready, s1_bready, s0_bready};
   assign {s3_bid, s2_bid, s1_bid, s0_bid} = s_bid;
   assign {s3_bresp, s2_bresp, s1_bresp, s0_bresp} = s_bresp;
   assign s_arvalid = {s3_arvalid, s2_arvalid, s1_arvalid, s0_arvalid};
-  assign {s3_arready, s2_arready, s1_arready, s0_arready} = s_arready & port_rst_n;
+  assign {s3_arready, s2_arready, s1_arready, s0_arready} = s_arready & west_gate_n;
   assign s_arid = {s3_arid, s2_arid, s1_arid, s0_arid};
   assign s_araddr = {s3_araddr, s2_araddr, s1_araddr, s0_araddr};
   assign s_arlen = {s3_arlen, s2_arlen, s1_arlen, s0_arlen};
   assign s_arqos = {s3_arqos, s2_arqos, s1_arqos, s0_arqos};
-  assign {s3_rvalid, s2_rvalid, s1_rvalid, s0_rvalid} = s_rvalid & reorder_rst_n;
+  assign {s3_rvalid, s2_rvalid, s1_rvalid, s0_rvalid} = s_rvalid & west_gate_n;
   assign s_rready = {s3_rready, s2_rready, s1_rready, s0_rready};
   assign {s3_rid, s2_rid, s1_rid, s0_rid} = s_rid;
   assign {s3_rdata, s2_rdata, s1_rdata, s0_rdata} = s_rdata;
@@ -408,29 +435,29 @@ module noc_slice
   logic [1:0][1:0]     m_rresp;
   logic [1:0]          m_rlast;
 
-  assign {m1_awvalid, m0_awvalid} = m_awvalid & egress_rst_n;
+  assign {m1_awvalid, m0_awvalid} = m_awvalid & east_gate_n;
   assign m_awready = {m1_awready, m0_awready};
   assign {m1_awid, m0_awid} = m_awid;
   assign {m1_awaddr, m0_awaddr} = m_awaddr;
   assign {m1_awlen, m0_awlen} = m_awlen;
   assign {m1_awqos, m0_awqos} = m_awqos;
-  assign {m1_wvalid, m0_wvalid} = m_wvalid & egress_rst_n;
+  assign {m1_wvalid, m0_wvalid} = m_wvalid & east_gate_n;
   assign m_wready = {m1_wready, m0_wready};
   assign {m1_wdata, m0_wdata} = m_wdata;
   assign {m1_wstrb, m0_wstrb} = m_wstrb;
   assign {m1_wlast, m0_wlast} = m_wlast;
   assign m_bvalid = {m1_bvalid, m0_bvalid};
-  assign {m1_bready, m0_bready} = m_bready & egress_rst_n;
+  assign {m1_bready, m0_bready} = m_bready & east_gate_n;
   assign m_bid = {m1_bid, m0_bid};
   assign m_bresp = {m1_bresp, m0_bresp};
-  assign {m1_arvalid, m0_arvalid} = m_arvalid & egress_rst_n;
+  assign {m1_arvalid, m0_arvalid} = m_arvalid & east_gate_n;
   assign m_arready = {m1_arready, m0_arready};
   assign {m1_arid, m0_arid} = m_arid;
   assign {m1_araddr, m0_araddr} = m_araddr;
   assign {m1_arlen, m0_arlen} = m_arlen;
   assign {m1_arqos, m0_arqos} = m_arqos;
   assign m_rvalid = {m1_rvalid, m0_rvalid};
-  assign {m1_rready, m0_rready} = m_rready & egress_rst_n;
+  assign {m1_rready, m0_rready} = m_rready & east_gate_n;
   assign m_rid = {m1_rid, m0_rid};
   assign m_rdata = {m1_rdata, m0_rdata};
   assign m_rresp = {m1_rresp, m0_rresp};

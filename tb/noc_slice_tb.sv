@@ -450,6 +450,9 @@ module noc_slice_tb;
   int aw_rise [2];
   int r_handshake [2];
   int b_handshake [2];
+  int b_refused [2];
+  bit bid_log_enable = 0;
+  logic [5:0] bid_log [4][$];
 
   initial begin
     for (int port = 0; port < 4; port++) begin
@@ -463,6 +466,7 @@ module noc_slice_tb;
       aw_rise[channel] = 0;
       r_handshake[channel] = 0;
       b_handshake[channel] = 0;
+      b_refused[channel] = 0;
     end
   end
 
@@ -487,6 +491,8 @@ module noc_slice_tb;
         r_rise[port] = now - 1;
       if (s_bvalid[port] && !s_bvalid_seen[port])
         b_rise[port] = now - 1;
+      if (bid_log_enable && s_bvalid[port] && s_bready[port])
+        bid_log[port].push_back(s_bid[port]);
     end
     for (int channel = 0; channel < 2; channel++) begin
       if (m_arvalid[channel] && !m_arvalid_seen[channel])
@@ -497,6 +503,8 @@ module noc_slice_tb;
         r_handshake[channel] = now;
       if (m_bvalid[channel] && m_bready[channel])
         b_handshake[channel] = now;
+      if (m_bvalid[channel] && !m_bready[channel])
+        b_refused[channel]++;
     end
     s_rvalid_seen <= s_rvalid;
     s_bvalid_seen <= s_bvalid;
@@ -1120,10 +1128,206 @@ module noc_slice_tb;
     set_hold(0, 1'b0, 1'b0, 1'b0, 1'b0);
     drain("queue entries", 3000);
 
+    // tags and slots of every number, and full response lanes
+    /* verilator unroll_disable */
+    for (int port = 0; port < 4; port++)
+      response_burst(port, port);
+    /* verilator unroll_disable */
+    for (int tag = 0; tag < 32; tag++)
+      tag_round(tag);
+    /* verilator unroll_disable */
+    for (int slot = 0; slot < 24; slot++)
+      read_round(slot);
+    /* verilator unroll_disable */
+    for (int slot = 0; slot < 23; slot++)
+      slot_round(slot);
+
     // all recovered
     set_controller(0, 0, 30, 0, 30, 100, 0, 1'b0);
     random_traffic(10, 50, 4, 8, 15);
     finish_test("exhaust");
+  endtask
+
+  // until each port has exactly the expected count outstanding at the controllers
+  task automatic wait_downstream(string what, bit write, int expected [4]);
+    int waited;
+    bit reached;
+    waited = 0;
+    reached = 1'b0;
+    while (!reached && waited < 1000) begin
+      @(posedge noc_clk);
+      waited++;
+      reached = 1'b1;
+      for (int port = 0; port < 4; port++) begin
+        if (write && (model.downstream_writes[port] != expected[port] || model.waiting_data[port][0] != 0 ||
+                      model.waiting_data[port][1] != 0))
+          reached = 1'b0;
+        if (!write && model.downstream_reads[port] != expected[port])
+          reached = 1'b0;
+      end
+    end
+    if (!reached) begin
+      fail($sformatf("%s: requests did not reach the controllers (ports hold %0d %0d %0d %0d)", what,
+                     write ? model.downstream_writes[0] : model.downstream_reads[0],
+                     write ? model.downstream_writes[1] : model.downstream_reads[1],
+                     write ? model.downstream_writes[2] : model.downstream_reads[2],
+                     write ? model.downstream_writes[3] : model.downstream_reads[3]));
+      $finish;
+    end
+  endtask
+
+  // The B of all 32 tags of one port are released on both channels in one cycle. Both response lanes of the port
+  // then back up, because it takes one B per cycle, and the port must serve the two lanes in turn.
+  task automatic response_burst(int port, int round);
+    int expected [4];
+    int baseline;
+    int waited;
+    int refused;
+    int remaining [2];
+    int run;
+    int longest;
+    int previous;
+    int channel;
+    for (int index = 0; index < 4; index++)
+      expected[index] = 0;
+    expected[port] = 32;
+    for (int index = 0; index < 2; index++)
+      controller_setting[index].hold_b = 1'b1;
+    bid_log[port].delete();
+    bid_log_enable = 1'b1;
+    baseline = master_count[port].b_count;
+
+    // IDs 0..15 go to channel 0 and 32..47 to channel 1
+    /* verilator unroll_disable */
+    for (int count = 0; count < 32; count++)
+      push_write(port, 6'((count % 2) * 32 + count / 2),
+                 on_channel(pages[port] + 40'(round * 8192 + count * 128), count % 2), 4'd0, 4'd0, 0);
+    wait_downstream("response burst", 1'b1, expected);
+    refused = b_refused[0] + b_refused[1];
+    for (int index = 0; index < 2; index++)
+      controller_setting[index].hold_b = 1'b0;
+    waited = 0;
+    while (master_count[port].b_count - baseline < 32 && waited < 1000) begin
+      @(posedge noc_clk);
+      waited++;
+    end
+    bid_log_enable = 1'b0;
+    refused = b_refused[0] + b_refused[1] - refused;
+
+    // longest run of one channel while the other still had responses waiting
+    remaining = '{16, 16};
+    run = 0;
+    longest = 0;
+    previous = -1;
+    for (int index = 0; index < bid_log[port].size(); index++) begin
+      channel = int'(bid_log[port][index][5]);
+      run = (channel == previous) ? run + 1 : 1;
+      previous = channel;
+      if (remaining[1 - channel] > 0 && run > longest)
+        longest = run;
+      remaining[channel]--;
+    end
+    $display("response burst of port %0d: %0d B, controllers held off for %0d cycles, longest run of one channel %0d",
+             port, bid_log[port].size(), refused, longest);
+    if (bid_log[port].size() != 32)
+      fail($sformatf("response burst of port %0d: %0d B of 32", port, bid_log[port].size()));
+    else if (longest > 4)
+      fail($sformatf("response burst of port %0d: %0d B of one channel in a row while the other channel waited", port,
+                     longest));
+    drain("response burst", 2000);
+  endtask
+
+  // same-beat write behind the write that holds a given tag
+  task automatic tag_round(int tag);
+    int expected [4];
+    logic [39:0] line;
+    for (int index = 0; index < 4; index++)
+      expected[index] = (tag < 31) ? tag + 2 : 32;
+    for (int channel = 0; channel < 2; channel++) begin
+      controller_setting[channel].hold_b = 1'b1;
+      controller_setting[channel].return_order = RETURN_OLDEST;
+    end
+    for (int port = 0; port < 4; port++) begin
+      /* verilator unroll_disable */
+      for (int count = 0; count < tag; count++)
+        push_write(port, 6'(count % 8), on_channel(pages[port] + 40'(tag * 4096 + count * 128), count % 2), 4'd0,
+                   4'd0, 0);
+
+      // One write of another line goes between the two. The second is then checked against the same-line table
+      // and not against the sub-request just ahead of it.
+      line = on_channel(pages[port + 4] + 40'(tag * 256), tag % 2);
+      push_write(port, 6'd9, line, 4'd0, 4'd0, 0);
+      push_write(port, 6'd10, line + 40'h40, 4'd0, 4'd0, 0);
+      push_write(port, 6'd11, line, 4'd0, 4'd0, 0);
+    end
+    wait_downstream("tag round", 1'b1, expected);
+    wait_cycles(20);
+    for (int channel = 0; channel < 2; channel++)
+      controller_setting[channel].hold_b = 1'b0;
+    drain("tag round", 2000);
+    for (int channel = 0; channel < 2; channel++)
+      controller_setting[channel].return_order = RETURN_RANDOM;
+  endtask
+
+  // same-beat read of one ID behind the read that holds a given slot
+  task automatic read_round(int slot);
+    int expected [4];
+    logic [39:0] line;
+    for (int index = 0; index < 4; index++)
+      expected[index] = (slot < 23) ? slot + 2 : 24;
+    for (int channel = 0; channel < 2; channel++) begin
+      controller_setting[channel].hold_r = 1'b1;
+      controller_setting[channel].return_order = RETURN_OLDEST;
+    end
+    for (int port = 0; port < 4; port++) begin
+      /* verilator unroll_disable */
+      for (int count = 0; count < slot; count++)
+        push_read(port, 6'(8 + count), on_channel(pages[port] + 40'(slot * 4096 + count * 128), count % 2), 4'd0,
+                  4'd0);
+      line = on_channel(pages[port + 4] + 40'(slot * 256), slot % 2);
+      push_read(port, 6'd1, line, 4'd0, 4'd0);
+      push_read(port, 6'd2, line + 40'h40, 4'd0, 4'd0);
+      push_read(port, 6'd1, line, 4'd0, 4'd0);
+    end
+    wait_downstream("read round", 1'b0, expected);
+    wait_cycles(20);
+    for (int channel = 0; channel < 2; channel++)
+      controller_setting[channel].hold_r = 1'b0;
+    drain("read round", 2000);
+    for (int channel = 0; channel < 2; channel++)
+      controller_setting[channel].return_order = RETURN_RANDOM;
+  endtask
+
+  // Every port fills its 24 read slots and the data returns newest first. The slot given leads ID 1, whose second
+  // read takes the last slot, so each slot number in turn waits for a later one to return.
+  task automatic slot_round(int slot);
+    int expected [4];
+    int first;
+    int second;
+    logic [5:0] id;
+    int channel;
+    for (int index = 0; index < 4; index++)
+      expected[index] = 24;
+    first = ((slot + 7) % 23 < (slot + 15) % 23) ? (slot + 7) % 23 : (slot + 15) % 23;
+    second = ((slot + 7) % 23 < (slot + 15) % 23) ? (slot + 15) % 23 : (slot + 7) % 23;
+    for (int index = 0; index < 2; index++) begin
+      controller_setting[index].hold_r = 1'b1;
+      controller_setting[index].return_order = RETURN_NEWEST;
+    end
+    for (int port = 0; port < 4; port++) begin
+      /* verilator unroll_disable */
+      for (int count = 0; count < 24; count++) begin
+        id = (count == slot || count == 23) ? 6'd1 : (count == first || count == second) ? 6'd2 : 6'(8 + count);
+        channel = (count == 23) ? slot % 2 : (count == second) ? first % 2 : count % 2;
+        push_read(port, id, on_channel(pages[port] + 40'(slot * 4096 + count * 128), channel), 4'd0, 4'd0);
+      end
+    end
+    wait_downstream("slot round", 1'b0, expected);
+    for (int index = 0; index < 2; index++)
+      controller_setting[index].hold_r = 1'b0;
+    drain("slot round", 2000);
+    for (int index = 0; index < 2; index++)
+      controller_setting[index].return_order = RETURN_RANDOM;
   endtask
 
   // error responses from the controllers
@@ -1417,6 +1621,59 @@ module noc_slice_tb;
     check_memory();
   endtask
 
+  // One class in both directions and a group limit of 1 leave age alone to order the queue. Once the channel is
+  // released, the queue must empty at about one request per cycle.
+  task automatic mixed_round(int channel, int round);
+    int release_cycle;
+    int last_cycle;
+    apb_write(GROUP_LIMIT, 32'd1, 1'b0);
+    apb_write(AGE_LIMIT, 32'd255, 1'b0);
+    set_hold(channel, 1'b1, 1'b1, 1'b0, 1'b0);
+    clear_log();
+    model.log_enable = 1'b1;
+
+    // both outputs filled first, then the queue from oldest to youngest
+    /* verilator unroll_disable */
+    for (int count = 0; count < 4; count++) begin
+      push_read(1, 6'd1, on_channel(pages[1] + 40'(round * 8192 + count * 128), channel), 4'd0, 4'd8);
+      push_write(2, 6'd1, on_channel(pages[2] + 40'(round * 8192 + 4096 + count * 128), channel), 4'd0, 4'd8, 0);
+    end
+    wait_cycles(30);
+    /* verilator unroll_disable */
+    for (int count = 0; count < 2; count++) begin
+      push_read(3, 6'd2, on_channel(pages[3] + 40'(round * 8192 + count * 128), channel), 4'd0, 4'd8);
+      push_write(3, 6'd2, on_channel(pages[3] + 40'(round * 8192 + 4096 + count * 128), channel), 4'd0, 4'd8, 0);
+    end
+    wait_cycles(20);
+    /* verilator unroll_disable */
+    for (int count = 0; count < 2; count++) begin
+      push_read(2, 6'd2, on_channel(pages[2] + 40'(round * 8192 + 1024 + count * 128), channel), 4'd0, 4'd8);
+      push_write(1, 6'd2, on_channel(pages[1] + 40'(round * 8192 + 5120 + count * 128), channel), 4'd0, 4'd8, 0);
+    end
+    wait_cycles(20);
+    /* verilator unroll_disable */
+    for (int count = 0; count < 2; count++) begin
+      push_read(0, 6'd2, on_channel(pages[0] + 40'(round * 8192 + count * 128), channel), 4'd0, 4'd8);
+      push_write(0, 6'd2, on_channel(pages[0] + 40'(round * 8192 + 4096 + count * 128), channel), 4'd0, 4'd8, 0);
+    end
+    wait_cycles(20);
+    set_hold(channel, 1'b0, 1'b0, 1'b0, 1'b0);
+    release_cycle = now;
+    drain("one class in both directions", 2000);
+    model.log_enable = 1'b0;
+    last_cycle = release_cycle;
+    for (int index = 0; index < model.log_cycle.size(); index++)
+      last_cycle = (model.log_cycle[index] > last_cycle) ? model.log_cycle[index] : last_cycle;
+    $display("one class in both directions on channel %0d: %0d requests, the last %0d cycles after the release",
+             channel, model.log_cycle.size(), last_cycle - release_cycle);
+    if (model.log_cycle.size() != 20)
+      fail($sformatf("one class in both directions on channel %0d: %0d requests logged, not 20", channel,
+                     model.log_cycle.size()));
+    if (last_cycle - release_cycle > 60)
+      fail($sformatf("one class in both directions on channel %0d: the last request left %0d cycles after the release",
+                     channel, last_cycle - release_cycle));
+  endtask
+
   task automatic test_qos(int seed);
     quiet_setup();
     new_pages(seed);
@@ -1442,6 +1699,8 @@ module noc_slice_tb;
     group_round(0, 2, 7);
     group_round(1, 4, 8);
     group_round(0, 6, 9);
+    mixed_round(0, 12);
+    mixed_round(1, 13);
     apb_write(GROUP_LIMIT, 32'd8, 1'b0);
     finish_test("qos");
   endtask

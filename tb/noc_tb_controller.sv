@@ -50,6 +50,7 @@ module noc_tb_controller
   int          read_beats [POOL];
   int          read_sent [POOL];
   int          read_due [POOL];
+  int          read_serial [POOL];
   int          read_queue [128][$];
   int          read_count = 0;
   int          read_current = -1;
@@ -66,11 +67,13 @@ module noc_tb_controller
   bit          bresp_live [POOL];
   logic [6:0]  bresp_id [POOL];
   int          bresp_due [POOL];
+  int          bresp_serial [POOL];
   int          bresp_queue [128][$];
   int          bresp_count = 0;
 
   controller_setting_t setting;
   int now = 0;
+  int serial = 0;
 
   initial begin
     setting = '{default: 0};
@@ -92,9 +95,11 @@ module noc_tb_controller
       read_beats[index] = 0;
       read_sent[index] = 0;
       read_due[index] = 0;
+      read_serial[index] = 0;
       bresp_live[index] = 1'b0;
       bresp_id[index] = '0;
       bresp_due[index] = 0;
+      bresp_serial[index] = 0;
     end
   end
 
@@ -158,34 +163,50 @@ module noc_tb_controller
     return -1;
   endfunction
 
+  // candidates and their serial numbers side by side
+  function automatic int choose(int candidates[$], int serials[$]);
+    int best;
+    if (candidates.size() == 0)
+      return -1;
+    if (setting.return_order == RETURN_RANDOM)
+      return candidates[$urandom_range(candidates.size() - 1, 0)];
+    best = 0;
+    for (int index = 1; index < candidates.size(); index++)
+      if ((setting.return_order == RETURN_OLDEST) ? serials[index] < serials[best] : serials[index] > serials[best])
+        best = index;
+    return candidates[best];
+  endfunction
+
   function automatic int pick_read();
     int candidates[$];
+    int serials[$];
     int entry;
     for (int id = 0; id < 128; id++) begin
       if (read_queue[id].size() > 0) begin
         entry = read_queue[id][0];
-        if (read_due[entry] <= now)
+        if (read_due[entry] <= now) begin
           candidates.push_back(entry);
+          serials.push_back(read_serial[entry]);
+        end
       end
     end
-    if (candidates.size() == 0)
-      return -1;
-    return candidates[$urandom_range(candidates.size() - 1, 0)];
+    return choose(candidates, serials);
   endfunction
 
   function automatic int pick_bresp();
     int candidates[$];
+    int serials[$];
     int entry;
     for (int id = 0; id < 128; id++) begin
       if (bresp_queue[id].size() > 0) begin
         entry = bresp_queue[id][0];
-        if (bresp_due[entry] <= now)
+        if (bresp_due[entry] <= now) begin
           candidates.push_back(entry);
+          serials.push_back(bresp_serial[entry]);
+        end
       end
     end
-    if (candidates.size() == 0)
-      return -1;
-    return candidates[$urandom_range(candidates.size() - 1, 0)];
+    return choose(candidates, serials);
   endfunction
 
   function automatic void take_write_beat(logic [127:0] data, logic [15:0] strb);
@@ -200,6 +221,7 @@ module noc_tb_controller
         bresp_live[entry] = 1'b1;
         bresp_id[entry] = write_id[0];
         bresp_due[entry] = now + latency(setting.write_latency_min, setting.write_latency_max);
+        bresp_serial[entry] = serial++;
         bresp_queue[write_id[0]].push_back(entry);
         bresp_count++;
       end
@@ -232,6 +254,7 @@ module noc_tb_controller
         read_beats[entry] = int'(arlen) + 1;
         read_sent[entry] = 0;
         read_due[entry] = now + latency(setting.read_latency_min, setting.read_latency_max);
+        read_serial[entry] = serial++;
         read_queue[arid].push_back(entry);
         read_count++;
       end
@@ -248,7 +271,7 @@ module noc_tb_controller
       end
       if (!(rvalid && !rready)) begin
         if (setting.interleave || read_current < 0)
-          read_current = (read_count > 0 && !chance(setting.r_gap_percent)) ? pick_read() : -1;
+          read_current = (read_count > 0 && !setting.hold_r && !chance(setting.r_gap_percent)) ? pick_read() : -1;
         if (read_current >= 0 && !chance(setting.r_gap_percent)) begin
           rvalid <= 1'b1;
           rid <= read_id[read_current];
@@ -282,7 +305,7 @@ module noc_tb_controller
 
       // write response
       if (!(bvalid && !bready)) begin
-        entry = (bresp_count > 0 && !chance(setting.b_gap_percent)) ? pick_bresp() : -1;
+        entry = (bresp_count > 0 && !setting.hold_b && !chance(setting.b_gap_percent)) ? pick_bresp() : -1;
         if (entry >= 0) begin
           bvalid <= 1'b1;
           bid <= bresp_id[entry];

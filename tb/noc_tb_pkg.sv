@@ -56,7 +56,15 @@ package noc_tb_pkg;
     bit hold_aw;
     bit hold_w;
     bit rlast_noise;
+    bit hold_r;
+    bit hold_b;
+    int return_order;
   } controller_setting_t;
+
+  // order in which a controller picks among the responses that are due
+  localparam int RETURN_RANDOM = 0;
+  localparam int RETURN_OLDEST = 1;
+  localparam int RETURN_NEWEST = 2;
 
   int errors = 0;
   int cycle = 0;
@@ -77,7 +85,8 @@ package noc_tb_pkg;
       master_count[port] = '{0, 0, 0, 0, 0, 1'b0};
     end
     for (int channel = 0; channel < 2; channel++)
-      controller_setting[channel] = '{0, 0, 0, 0, 100, 100, 100, 0, 0, 0, 0, 0, 0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
+      controller_setting[channel] = '{0, 0, 0, 0, 100, 100, 100, 0, 0, 0, 0, 0, 0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0,
+                                      1'b0, 1'b0, RETURN_RANDOM};
   endfunction
 
   function automatic void fail(string message);

@@ -1,0 +1,130 @@
+noc_slice design review
+=======================
+
+Each row is a fault found by working a concrete case through the design before its RTL was written. Rows DR1 to DR11
+were found in the first version of the design, and rows SR1 to SR4 in a second pass over the revised one. Bench
+runs are named by their test argument, model checks are run by make model, and routed results come from the first full
+sign-off run, which is still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR1
+     - A controller holds AWREADY until WLAST, one port's master pauses W after the first beat, and the other ports
+       fill the 16-entry queue with writes. A read header from the paused port then waits in the column at the full
+       queue, the next W beat queues behind it, and nothing drains.
+     - high
+     - Every port owns entries in each egress queue and sends a header only with an entry credit, so no flit waits in
+       the column. SR1 later split the entries by direction.
+     - test=wstall with its watchdog, make model
+   * - DR2
+     - Full-line reads and writes at once on one channel. One request lane must carry a write beat and a quarter of a
+       header per cycle, one response lane an R beat and a quarter of a B, and both saturate at 0.8 beat per cycle.
+     - high
+     - Header and data sub-lanes for requests, R and B sub-lanes for responses, each with its own buffer and
+       arbitration.
+     - test=workload (mixed, read and write figures)
+   * - DR3
+     - One port writes A (class 0, slot 0) and then B (class 2, slot 1) to one channel. B is granted first, and its
+       slot release carries no number. The port takes it as slot 0 and gives it to write C, whose beats overwrite A's
+       data before A's W leaves.
+     - high
+     - Each write slot release carries its 3-bit slot number.
+     - test=qos
+   * - DR4
+     - noc_rst_n falls 300 ps after an edge while s0_arvalid and s0_arready are high. The ready flop clears only at
+       the next edge, where the master sees the AR accepted while the port is in reset, and the AR is lost.
+     - medium
+     - Every valid and ready output is gated by the asynchronously asserted synchronized reset. Ready after release
+       and the APB error window after a noc_clk reset are specified.
+     - test=reset
+   * - DR5
+     - In shift the flops that drive the SRAM enables and addresses hold random data, and a read and a write of one
+       address meet in about one cycle in 37 across the 14 macros. A model that stops on the collision stops the
+       chain flush.
+     - medium
+     - The wrapper holds both enables low while scan_en is high, and its collision assertion is off in shift.
+     - scan shift simulation of every chain, first full sign-off run
+   * - DR6
+     - A ready pin that may reach only a flop tells the block of a transfer one cycle late. The block must then drop
+       valid for a cycle, and every channel runs at half rate.
+     - medium
+     - Valid and data outputs come from flops through the reset gate and a buffer. A ready pin reaches the load
+       enables of its output register through at most two small gates.
+     - test=workload, port timing at SS in the first full sign-off run
+   * - DR7
+     - The flops that the first version named come to 19,300 to 25,000, which take 7,000 to 9,100 um2 against the
+       7,570 um2 left for all cells. A 155 x 170 um core would start at 50 to 56%.
+     - medium
+     - Area estimated from flop counts, first core near 170 x 187 um, outline fixed at RTL freeze from the first
+       synthesis.
+     - first synthesis count and starting utilization, first full sign-off run
+   * - DR8
+     - The budget used 55 ps clock to output and 25 ps setup for a flop, against about 100 and 35 ps at SS, and the
+       typical SRAM figures, while the kit's cells are 1.38 to 1.46 times slower at SS.
+     - medium
+     - Budget restated to 731 ps of logic per stage, and 320 ps (estimate) for SRAM clock to output with only a
+       register after it. A limit on east-port insertion delay was not taken, because port budgets count from the mean
+       clock arrival at the port registers.
+     - setup at SS with scan, clock gates, OCV and uncertainty, first full sign-off run
+   * - DR9
+     - A slot is held for the controller latency L plus about 10 cycles, and one port alone gets 4 x 32 / (L + 10) beats
+       per cycle, 0.93 at L = 127 and 0.70 with 24 slots. An unaligned 16-beat burst takes 5 slots.
+     - medium
+     - Round trip defined as the slot holding time, single-port rate given as 4 x ROB_SLOTS / round trip, figures
+       stated for line-aligned bursts.
+     - test=workload with a round trip under 128 cycles, test=exhaust
+   * - DR10
+     - One ID streams 16-beat writes that start 16 bytes into a line, so each burst ends in the line where the next
+       begins. A check on the line alone makes every burst wait for the previous B, about 0.24 beat per cycle per
+       port.
+     - medium
+     - A 4-bit beat mask is kept with each line hash, and a write is held only when beats overlap. A check in the
+       egress queue was not taken, because the egress would need a table of every write in flight downstream.
+     - test=sameline
+   * - DR11
+     - SRAM read data is timed from its own clock edge, so a beat written at one edge is read at the next and
+       registered after that. A receiver buffer that always registers adds a cycle at every hop (request 8,
+       response 9).
+     - low
+     - Receiver skids pass a flit straight through when empty, and the response count includes the SRAM read stage.
+       The derived latency is 6 cycles each way on the longest paths, against 8.
+     - test=latency
+   * - SR1
+     - A master sends writes to one channel, then a read, and gives the writes' W data only after the read data has
+       returned, while the controller takes AW only with its W. With queue entries shared by both directions the
+       writes hold all of the port's entries, the read header waits behind them at the port, and nothing moves again.
+     - high
+     - Reads and writes own separate queue entries and credits, two of each for every port and channel. The port
+       chooses between read and write headers only among those that hold their credits, and a blocked AW output does
+       not stop read grants.
+     - test=wstall, make model
+   * - SR2
+     - A port reads one address twice with one ID while another port writes it. Each read has its own downstream ID,
+       and the controller may serve the second read before the write and the first after it. Returned in AR order,
+       the master sees the new data and then the old.
+     - high
+     - A read that shares a beat with an earlier read of the same ID is held until all the earlier one's data is in
+       the reorder SRAM.
+     - test=order, make model
+   * - SR3
+     - Both channels return beats to one port in the same cycle. The port takes one, and the other waits on a shared
+       response link with the beats for other ports behind it. With random return order, four ports reading evenly
+       stay below two beats per cycle.
+     - medium
+     - Response lanes are point to point for every channel and port, each with a four-entry buffer at its egress,
+       sized for the read goal.
+     - test=workload (read figure with random return order), test=random
+   * - SR4
+     - GRANULE changes from 6 to 7 while memory holds data. A line written under 6 is in one controller's memory, and a
+       read of the same address under 7 goes to the other channel and returns other data.
+     - medium
+     - A GRANULE write is accepted only while STATUS.IDLE is 1, and completes with PSLVERR otherwise. GRANULE must be
+       set before memory holds data to keep.
+     - test=apb

@@ -1,0 +1,643 @@
+noc_slice specification
+=======================
+
+noc_slice is one memory-access slice of the FPGA's network on chip. Four AXI4 slave ports on the west edge take
+bursts from the NoC master units, and two AXI4 master ports on the east edge drive the front ends of two DRAM
+controllers. Each burst is split into 64-byte sub-requests, and each sub-request is sent to one of the two channels,
+chosen by an XOR hash of its address, through a column of four switches. Read data and write responses return
+through the same column and are put back into AXI order for each ID at the port that issued them. Each channel has a
+QoS arbiter with three classes, aging against starvation and grouping of reads and writes.
+
+The block is built flat, as one level named noc_slice, in ASAP7. All 14 memories are the kit's fakeregfile_128x64
+(128 words of 64 bits, one read and one write port). The datapath runs on noc_clk at 1.06 GHz (943 ps) at SS, 0.63 V
+and 100 C, and the APB registers on apb_clk at 100 MHz. Two revisions are built in one outline with the same pins and
+macro placement: base, described here, and final, which adds the bandwidth regulator of the last section.
+
+What is seen at the pins and registers is specified, with every rule that verification needs, in the interface
+specification (interface.rst). The integration notes (integration.rst) list what the chip must provide.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 6 64
+
+   * - Unit
+     - Module
+     - Copies
+     - Contents
+   * - Port unit
+     - noc_port
+     - 4
+     - AW, AR and W input registers, read and write splitters, channel hash, slot and tag requests,
+       same-line write check, same-ID read check, egress credits, request lane registers, write records that
+       steer W beats
+   * - Reorder unit
+     - noc_reorder
+     - 4
+     - ROB_SLOTS read slots over two SRAMs, per-ID order of slots, R release with three spare output entries,
+       32 write tags with B merge and in-order B release, merge of the two response lanes
+   * - Switch
+     - noc_switch
+     - 4
+     - in rows 0 and 3 wiring only, in rows 1 and 2 the receiver skids, the request merges, the cross-link
+       registers and the registers toward the outer row
+   * - Channel egress
+     - noc_egress
+     - 2
+     - 16-entry request queue, QoS arbiter, 32 write slots over three SRAMs, W sequencer, AXI4 master output
+       registers, response lane registers and buffers, credit return
+   * - Registers
+     - noc_regs, noc_apb_bridge
+     - 1
+     - APB slave in apb_clk, handshake into noc_clk, configuration and status registers
+
+Every macro and special cell sits behind a wrapper: noc_sram_128x64 (fakeregfile_128x64), noc_sync (two-flop
+synchronizer) and noc_reset_sync. The common primitives are noc_skid (one held entry that passes a flit straight
+through when empty, with ready from a flop), noc_pipe (register slice), noc_fifo and noc_rr_arbiter. Clock gates are
+inserted by synthesis on register groups with a common enable.
+
+ROB_SLOTS is the sizing parameter of the reorder unit. It is 32 and may be set from 24 to 32, because the 7-bit
+downstream ID and the 128-word SRAMs hold at most 32 four-beat slots.
+
+Transactions
+------------
+
+Request side
+~~~~~~~~~~~~
+
+Every input channel of the block enters through a skid buffer and a register slice. The pin's ready then comes from
+a flop and the other pins reach a flop through one multiplexer. Every output channel leaves through a skid buffer and
+a register slice, which drive the valid and data pins from flops and let a ready pin pass at most two small gates
+before its flops.
+
+The read splitter and the write splitter each work on one burst at a time, in the order of acceptance. A burst is cut
+at every 64-byte line boundary into one to five sub-requests of one to four beats, one per cycle. For each
+sub-request the splitter forms the line address, the start beat, the beat count, the channel, a 12-bit line hash and
+a 4-bit beat mask, and loads them into the split register of its direction.
+
+From the split register, a read sub-request takes one of the port's read slots from the reorder unit. The free vector
+is registered, and a free slot is found and marked busy in one cycle, which lets sub-requests issue back to back. A
+write sub-request takes one of the port's 32 write tags and the lowest free of the port's 8 write slots at the egress
+of its channel. Every sub-request also needs a queue entry credit of its direction at that egress. A sub-request that
+holds everything it needs competes for the lane register of its channel, round robin between the read and the write
+direction. Only sub-requests that already hold their credits compete, so a write that waits for W data or for a
+credit never stops a read. A sub-request that waits holds back the later ones of its port and direction.
+
+When a write header is sent, a write record with its channel, write slot, start beat and length is queued in the
+port. W beats wait in the port's W input register until the record at the head of that queue names their
+sub-request, and then go on the data lane of its channel. Each data flit carries its port, write slot and beat
+number. The beats of one sub-request may be separated by other flits, and the port never holds a link for a stalled
+W.
+
+Two hazard checks run in the port before a header is sent, both on the line hash and beat mask:
+
+* A write sub-request that shares a beat with an earlier write sub-request of the same port is held until the
+  earlier one's downstream B has returned. The reorder unit reports the return by tag.
+* A read sub-request that shares a beat with an earlier read sub-request of the same AXI ID is held until all the
+  earlier one's data is in the reorder SRAM. The reorder unit reports this by slot.
+
+A false match of the hash only delays a sub-request. The exact fold is given in the interface specification.
+
+Egress side
+~~~~~~~~~~~
+
+The egress writes each header into the queue entry that its port owns for its direction, and each write beat into
+the W SRAMs at {port, write slot, beat} through a write register. Every header and beat has a reserved place, so the
+egress inputs never stall. The arbiter grants one entry per cycle into a grant register, and the entry is then handed
+to the AR or AW output. The W sequencer keeps the write slots in AW order and reads each beat as soon as it has been
+written, into a register and through a four-beat buffer to the W output. When the read of a slot's last beat is
+issued, the slot is returned to its port with its number.
+
+AW is issued when the arbiter grants the header, not when the W data is complete. A master that stalls W in the middle
+of a sub-request therefore stalls the W channel of that controller, and with it the writes of every port to that
+channel, until the beats arrive. Reads are not affected.
+
+Response side
+~~~~~~~~~~~~~
+
+R and B from a controller enter through the same input structure as the west channels. The downstream ID gives the
+port (bits 6:5) and the slot or tag (bits 4:0), and the response is placed in the lane from this channel to that port.
+Each lane leaves the egress from a register, with a four-entry buffer in front of it that is bypassed when empty. The
+buffers take the beats for a port that is busy with the other channel's beats, so that the controller's R channel
+keeps moving.
+
+The reorder unit merges its two R lanes at one beat per cycle into a write register and from there into the SRAMs at
+{slot, beat}, and counts the beats of each slot, because beats of one downstream ID return in order. RLAST from the
+controller is not used.
+
+The slots of one AXI ID are released in AR order. A slot becomes ready when it heads its ID and its first beat is
+written, and the ready slots of different IDs are started round robin. Once started, a slot's beats are read from the
+SRAMs as soon as each is written, so bursts of different IDs interleave only at sub-request boundaries. A slot is
+freed when the read of its last beat is issued. Write tags collect the BRESP of each sub-request, and one B per burst
+is released in AW order for each ID, with the numerically largest BRESP of its sub-requests.
+
+Switch column and lanes
+-----------------------
+
+Port rows are numbered 0 (north) to 3 (south). Channel 0 leaves at switch 1 and channel 1 at switch 2. Requests move
+only toward the middle rows and responses only away from them. Every lane is split into two sub-lanes with their own
+handshakes, buffers and arbitration: header and data on the request side, R and B on the response side. A channel
+can therefore take one header and one write beat, and return one R beat and one B, in the same cycle.
+
+Each port has one request lane for each channel, leaving the port from its lane register. Rows 0 and 3 send both of
+their lanes over their link to the middle row. At switch 1, the lanes of ports 0 and 1 for channel 1 merge into the
+cross link 1 to 2, and the three inputs of egress 0 (port 1 local, port 0 from link 0 to 1, ports 2 and 3 from the
+cross link 2 to 1) merge into the egress. Both merges are round robin by source port, which gives each port an equal
+share wherever it enters. Switch 2 mirrors switch 1 for channel 1.
+
+Response lanes are point to point, one for every pair of channel and port. A port that cannot take a beat never
+blocks another port's beats in the column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pair
+     - Request route
+     - Response route
+   * - port 1, channel 0
+     - local at switch 1
+     - local at switch 1
+   * - port 0, channel 0
+     - link 0 to 1
+     - link 1 to 0
+   * - port 2, channel 0
+     - cross link 2 to 1
+     - cross link 1 to 2
+   * - port 3, channel 0
+     - link 3 to 2, cross link 2 to 1
+     - cross link 1 to 2, link 2 to 3
+
+Channel 1 mirrors the table, with port 2 local at switch 2.
+
+Every row crossing is a register at the sender and a noc_skid at the receiver. The skid passes a flit straight
+through when it is empty, so a link carries one flit per sub-lane per cycle and no combinational path crosses a row.
+Where a unit's own output register drives a link, it is that link's register: the port's lane registers drive links
+0 to 1 and 3 to 2, and the egress's response registers drive the link to the outer row of their half and the cross
+link. The column itself adds one register for each remaining hop, in the middle switches. The cross-link register
+follows the merge toward the far channel, and a skid and a register pass the far egress's responses on toward the
+outer row. Switches 0 and 3 are wiring only.
+
+Flit widths are 53 bits for a header, 151 for a write beat (port, write slot, beat, WSTRB and WDATA), 136 for an R
+beat and 7 for a B.
+
+Credits
+~~~~~~~
+
+Each egress queue has 16 entries, split statically: every port owns two read entries and two write entries on each
+channel. The port keeps, for each channel, a read entry count, a write entry count and a vector of its 8 free write
+slots. An egress returns credits to each port as one-cycle pulses of a 6-bit credit word from flops: a write slot
+release with its 3-bit number, a read entry release and a write entry release when the granted entry is handed to its
+output. At most one of each kind goes from one egress to one port per cycle. Credit words follow the response routes
+and are registered at every row crossing.
+
+Because every flit in the column already holds a place at the egress, no flit ever waits there, and a full queue
+cannot block a lane. Because reads and writes own separate entries, writes held by a stalled W master or by a
+controller that takes AW only with its data cannot take the entries that reads need.
+
+QoS arbitration
+---------------
+
+Each queue entry gets a class from its AxQOS: class 2 when AxQOS is at least QOS_HIGH, class 1 when it is at least
+QOS_MID, and class 0 (best effort) otherwise. Each entry counts its cycles in the queue, and an entry whose count has
+reached AGE_LIMIT is aged. The class and the aged state are recomputed every cycle from the registers, so a register
+write applies to entries already queued. An entry is eligible when the output of its direction can take it, to
+avoid a controller that holds AWREADY low stopping the grant of reads. Every cycle the arbiter grants one eligible
+entry, chosen in this order:
+
+#. If any entry is aged, the oldest aged entry is granted, whatever its direction.
+#. Otherwise the highest class present is chosen.
+#. Within that class, only the entries of the current direction are candidates, while fewer than GROUP_LIMIT grants
+   in a row have gone to that direction and the class holds one of them. Otherwise every entry of the class is a
+   candidate.
+#. The oldest candidate is granted.
+
+The current direction is that of the last grant, and a grant of the other direction starts a new run. After reset the
+current direction is read. Age order is kept in a 16 by 16 age matrix. No two entries are of equal age, because at
+most one header enters an egress per cycle. One grant per cycle serves both directions at full rate for 64-byte
+sub-requests, which need one grant every two cycles.
+
+Registers
+---------
+
+The APB registers are GRANULE, QOS_HIGH, QOS_MID, AGE_LIMIT, GROUP_LIMIT and STATUS (IDLE), with a reserved range for
+the regulator of the final revision. Their addresses, reset values and error rules are in the interface
+specification. noc_apb_bridge takes one APB access at a time in apb_clk and passes it to noc_regs in noc_clk by
+toggling a request phase, which noc_regs answers by copying it into a served phase once the result is held. Address
+and data stay stable while the request is up. Matching phases rather than levels keeps a reset of either side from
+pairing an answer with the wrong request. noc_regs performs the access in one noc_clk cycle and drives the
+configuration outputs. IDLE is the AND of the idle outputs of every unit.
+
+Pipeline and latency
+--------------------
+
+Latency is counted from the clock edge that completes the handshake at one edge of the block (edge t) to the edge
+after which the valid rises at the other, with no contention. The input register is loaded at edge t itself, because
+the input skid passes through. The longest request paths lead to the far channel (ports 0 and 1 to channel 1, ports 2
+and 3 to channel 0), and the longest response paths to the far outer row (channel 1 to port 0, channel 0 to port 3).
+
+Request, port 0 to channel 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Edge
+     - Register loaded
+     - Work in the cycle before
+   * - t
+     - port input register
+     - s0_ar handshake through the input skid
+   * - t+1
+     - split register
+     - line, beats, line hash, beat mask and channel
+   * - t+2
+     - port lane register, driving link 0 to 1
+     - slot allocation, hazard and credit checks, read or write choice
+   * - t+3
+     - cross-link register 1 to 2 (switch 1)
+     - receiver skid, round robin with port 1
+   * - t+4
+     - queue entry with class and age (egress 1)
+     - receiver skid at switch 2, round robin into the egress
+   * - t+5
+     - grant register
+     - arbitration
+   * - t+6
+     - AR output register
+     - entry select, m1_arvalid rises after this edge
+
+Response, channel 1 to port 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 35 55
+
+   * - Edge
+     - Register loaded
+     - Work in the cycle before
+   * - t
+     - egress input register
+     - m1_r handshake through the input skid
+   * - t+1
+     - response register of the lane to port 0, driving the cross link 2 to 1
+     - ID decode, lane buffer bypassed
+   * - t+2
+     - register toward row 0 (switch 1)
+     - receiver skid
+   * - t+3
+     - reorder write register, slot status
+     - receiver skid, merge of the two lanes
+   * - t+4
+     - SRAM write, read address register
+     - the slot becomes ready and is started
+   * - t+5
+     - SRAM read, beat attributes
+     - SRAM clock to output
+   * - t+6
+     - R output register
+     - SRAM data straight into the register, s0_rvalid rises after this edge
+
+The read of a beat at t+5 always falls one edge after its write at t+4. Both the farthest request and the farthest
+response take 6 cycles against the limit of 8. Every other pair takes 5 each way, one register less in the column.
+The figures are confirmed by the testbench's latency run.
+
+Rate
+----
+
+The rate is one beat per cycle each way on each channel port, for 64-byte sub-requests. The slice moves at most two
+read beats and two write beats per cycle. Shorter sub-requests are limited by the arbiter to one request per cycle
+on a channel.
+
+The round trip of a read is the time its slot is held, from allocation to the read of its last beat from the reorder
+SRAM. Let L be the controller latency from the AR handshake to the first R handshake. In the request table the slot is
+allocated at edge t+2, and the AR handshake follows five edges later at the earliest. In the response table the first
+beat is read from the SRAM five edges after its R handshake, the fourth beat three edges after that, and the slot is
+free one edge later. A four-beat slot is therefore held for 5 + L + 9 = L + 14 cycles on the longest paths and L + 12
+on the shortest. One slot carries four beats per round trip, and a port reading alone gets
+
+   rate = min(1, 4 x ROB_SLOTS / round trip) beats per cycle,
+
+which is one beat per cycle while the round trip stays under 128 cycles at 32 slots (96 at 24). The figures hold for
+line-aligned bursts, because a line-aligned 16-beat burst takes 4 slots and an unaligned one 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Traffic
+     - Beats per cycle
+     - Derivation
+   * - four ports reading evenly
+     - 2
+     - Each controller R channel returns one beat per cycle. Each port needs 0.5, which its slots give while
+       4 x ROB_SLOTS / round trip is at least 0.5, a round trip of up to 256 cycles at 32 slots.
+   * - four ports writing evenly
+     - 2
+     - Each controller W channel takes one beat per cycle. Each port sends 0.5 beat per cycle, a quarter to each
+       channel, with 8 write slots (32 beats) per channel held only until the beats leave the egress.
+   * - reads and writes at once
+     - 4
+     - Each channel takes one header every two cycles (a quarter for each direction), one write beat on the data
+       sub-lane and one R beat on the response lanes, each within one flit per cycle.
+   * - one port reading
+     - 1
+     - By the formula above.
+
+Two further limits hold for a single port. The reorder unit merges its two lanes at one beat per cycle, which is also
+the port's R rate. A queue entry credit is usable again about 7 cycles after its header leaves the port on the longest
+paths (2 to the queue, 2 to the grant and hand-off, and 3 back through the credit registers and the port's count).
+Two entries then carry at most 2 x 4 / 7, about 1.1 beats per cycle, for one port, one channel and one direction. A
+port that streams to a single channel (GRANULE 12 on one 4 KB page) has little margin left on the queue credits.
+
+Read returns that meet at one port are absorbed by the lane buffers. Both channels may send to one port in the same
+cycle, and the port takes one of them while the other waits in its own lane. The four-entry response lane buffers are
+sized so that four ports reading evenly with random return order reach the read goal.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Memory
+     - Copies
+     - Address
+     - Word
+   * - reorder data, low and high
+     - 2 per port, 8
+     - {slot, beat}
+     - R data [63:0], R data [127:64]
+   * - egress write data
+     - 3 per channel, 6
+     - {port, write slot, beat}
+     - W data [63:0], W data [127:64], {48 zero bits, WSTRB}
+
+Both clocks of every SRAM are noc_clk, and the write mask is all ones. Addresses, data and enables come straight from
+registers, and read data goes straight into a register. A read and a write of one address never fall in the same
+cycle, because a word is read only after its status shows it written. The wrapper asserts this outside scan shift.
+The wrapper holds both enables low while scan_en is high, so that shift never touches the arrays.
+
+The SRAM Liberty view is typical only (0.7 V, 25 C). Sign-off derates it by 10%, but the kit's cells are 1.38
+to 1.46 times slower at SS than at typical, so the design allows 320 ps (estimate) for the SRAM's clock to output at
+SS, against 218 ps in the view. Every figure below that rests on the SRAM view is marked as an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Clock
+     - Period
+     - Domain
+   * - noc_clk
+     - 0.943 ns (1.06 GHz) at SS, 0.63 V, 100 C
+     - all datapath, registers and the noc_clk side of the bridge
+   * - apb_clk
+     - 10 ns
+     - APB side of noc_apb_bridge
+
+The two clocks are asynchronous. The only crossings are the APB request and acknowledge handshake, the held address,
+write data and read data, and the reset status used by the bridge. The handshake and the reset status pass through
+noc_sync, and the held values are qualified by the synchronized handshake.
+
+noc_rst_n and apb_rst_n are active low, asserted asynchronously and released through noc_reset_sync (two flops) in
+their own domain. All other flops, apart from those of the synchronizers, reset synchronously from the synchronized
+reset, because ASAP7 scan flops have no asynchronous reset. Registers that hold only data are not reset. Every valid
+and ready output is the AND of a flop and the synchronized reset of its domain, which is asserted asynchronously. No
+port accepts or offers a transfer from the moment its reset asserts, before any clock edge. What a reset of each
+domain does on its own is specified in the interface specification.
+
+The modes are func and shift. Shift runs both clocks at 10 ns (100 MHz) with scan_en high. test_mode selects the reset
+pins in place of the synchronized resets, which puts the resets under direct control in test.
+
+Scan
+~~~~
+
+Scan uses 16 chains on noc_clk and one on apb_clk, on the ports scan_en, test_mode, scan_in[16:0] and scan_out[16:0].
+The RTL declares the ports and ties scan_out low, and the chains are stitched in the flow. With 21,000 to 24,000 flops
+the noc_clk chains hold about 1,300 to 1,500 flops each. The test enable of every clock gate is scan_en, which keeps
+every clock running in shift. No chain ends on the first stage of a synchronizer. The SRAM enables are held low during
+shift, as described under Memories.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The unit estimates give about 50,000 cells before scan and clock tree, about 21,000 of them flops. Flops are counted
+as SDFHx1 (1.35 x 0.27 um, 0.365 um2) and other cells at about 0.08 um2. Each macro is 8.36 x 33.6 um (281 um2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Item
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - scan flops
+     - 21,000
+     - 0.365
+     - 7,660
+   * - other cells
+     - 29,000
+     - 0.08
+     - 2,320
+   * - fakeregfile_128x64
+     - 14
+     - 281
+     - 3,930
+   * - total
+     -
+     -
+     - 13,900
+
+At 44% starting utilization (cells, taps and macros over the core) the core needs 13,900 / 0.44 = 31,600 um2. With
+the required aspect of 1.1 tall to 1 wide this is 169.5 x 186.5 um, and the core is near 170 x 187 um, rounded to the
+row and site grid.
+
+The estimate is low where the design has since added storage. The eight response lane buffers hold four 136-bit R
+flits each, about 4,400 flops that the estimate does not contain. The column itself holds about 3,100 flops against
+the 4,400 allowed, because switches 0 and 3 are wiring only. Each middle switch has five request receiver skids of
+206 flops (53 + 151 bits and two valids), a cross-link register of 206, and a skid and a register of 145 for the far
+egress's responses. With about 24,000 flops the 170 x 187 um core would start near 47% and the final revision near
+50%. The outline is therefore fixed at RTL freeze from the first synthesis, for 44% on the base.
+
+The final revision adds about 8% of logic and no macros. On a base at 44% that is about 2.5 points, and the final
+revision starts near 46.5%, within its limit of 48%.
+
+Placement
+~~~~~~~~~
+
+::
+
+                  north: clocks, resets, scan, test_mode     apb_*
+       +---------------------------------------------------------------------+
+   s0  | port 0 | R0a> reorder 0 <R0b | sw0 |           registers            |
+       |--------+---------------------+-----+--------------------------------|
+   s1  | port 1 | R1a> reorder 1 <R1b | sw1 | E0a> <E0b E0c> |  egress 0     | m0
+       |--------+---------------------+-----+--------------------------------|
+   s2  | port 2 | R2a> reorder 2 <R2b | sw2 | E1a> <E1b E1c> |  egress 1     | m1
+       |--------+---------------------+-----+--------------------------------|
+   s3  | port 3 | R3a> reorder 3 <R3b | sw3 |                                |
+       +---------------------------------------------------------------------+
+
+   > and < mark the edge that carries an SRAM's signal pins.
+
+Each port row is a band of 46.75 um (187 / 4), and every SRAM is centred in its band, which leaves about 6.6 um above
+and below it. The port logic fills the first 31 um from the west edge, beside its pins. The kit's SRAM has all signal
+pins on its west edge on M4, so the west SRAM of each reorder unit is mirrored (MY). The two then face each other
+across about 30 um that holds the reorder logic, and the reorder unit reaches both pin edges without crossing a
+macro. The switch column follows, from about 77 to 101 um. In rows 1 and 2 the egress SRAMs stand from about 101 to
+144 um, the first two facing each other across about 13 um and the third mirrored toward the egress logic, which
+fills the last 26 um against the east pins. The east part of rows 0 and 3 holds the registers and the egress logic
+that does not fit in the middle rows.
+
+Macros stand at least 5 um apart, and each has a keep-out of 1.08 um. Channels narrower than 10 um get soft blockages
+that reach 3 um past their ends, so that the placer leaves their mouths open for routing, taps and buffers. The macro
+obstructions cover M1 to M4, and M5 to M7 pass over them. Taps are placed every 25 um along each row, which keeps
+every cell well within 30 um of a tap.
+
+Column wiring
+~~~~~~~~~~~~~
+
+A request lane crossing a row boundary has 208 wires (header and data flits, each with valid and ready), a response
+lane 147 and a credit word 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 15 15
+
+   * - Boundary
+     - Request lanes
+     - Response lanes
+     - Credit wires
+     - Wires
+   * - rows 0 and 1
+     - 2 (port 0 to each channel)
+     - 2 (each channel to port 0)
+     - 12
+     - 722
+   * - rows 1 and 2
+     - 2 (one merged lane each way)
+     - 4 (each channel to the two far ports)
+     - 24
+     - 1,028
+   * - rows 2 and 3
+     - 2
+     - 2
+     - 12
+     - 722
+
+Vertical tracks on M3, M5 and M7 give about 64 per um (pitches of 36, 48 and 64 nm). The switch column, about 24 um
+wide and free of macros, has about 1,540 of them. M5 and M7 over the reorder SRAM to its west and the egress SRAM to
+its east add about 610 more (36.5 per um over 2 x 8.36 um). The 1,028 wires of the middle boundary then take about
+half of the 2,150 tracks within reach, and the other half is left for local routing and the power straps.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 15 30
+
+   * - Edge
+     - Pins
+     - Count
+     - Room
+   * - west
+     - s0 to s3, north to south, each in its own row band
+     - 4 x 408
+     - 1,700 tracks per band on M4 and M6, 24% used
+   * - east
+     - m0 above m1, in the middle half of the edge
+     - 2 x 408
+     - 3,400 tracks on M4 and M6, 24% used
+   * - north
+     - APB, clocks, resets, scan, test_mode
+     - 121
+     - M5 and M7, under 2% used
+
+West and east pins use M4 and M6, north pins M5 and M7. Signals route on M1 to M7. SLVT cells are at most 28% of all
+cells.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS a flop (SDFHx1) takes about 100 ps from clock to output and 35 ps of setup. The 5% OCV is taken as 47 ps on a
+full-period path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - Deducted (ps)
+     - Left (ps)
+   * - period
+     -
+     - 943
+   * - setup uncertainty and OCV
+     - 30 + 47
+     - 866
+   * - flop to flop (clock to output and setup)
+     - 100 + 35
+     - 731
+   * - SRAM read data to register (estimate)
+     - 320 + 35
+     - 511
+   * - west input to flop (budget 380)
+     - 380 + 35
+     - 451
+   * - east input to flop (budget 470)
+     - 470 + 35
+     - 361
+   * - flop to west output (budget 380)
+     - 100 + 380
+     - 386
+   * - flop to east output (budget 470)
+     - 100 + 470
+     - 296
+
+A flop-to-flop stage has about 731 ps of logic and wire, about 18 mixed gate levels. SRAM read data has 511 ps
+(estimate) for the wire and one multiplexer to its register. An SRAM input has 866 - 100 - 73 = 693 ps (estimate) for
+the wire from its register, with the SRAM's setup taken as 73 ps at SS against 50 ps in the view. An input pin reaches
+its first flop through one multiplexer of the input skid, or for a ready input through at most two small gates and the
+buffer tree to the load enables of its output register (about 150 flops for W). The 361 ps of an east input is the
+tightest of these. An output pin is driven from a flop through a buffer, and for a valid or ready also through the
+reset AND gate. Port budgets count from the mean clock arrival at the port registers, so the skew of the port
+registers matters at the ports, not the insertion delay. The middle switches meet the most wire and merge three inputs
+on each request sub-lane, while a row hop is only about 47 um.
+
+Power grid
+----------
+
+The grid uses the cells' rails, straps on M5 and M6, and a mesh on M8 and M9 whose M9 straps are the block's VDD and
+VSS pins. The SRAMs' supply pins are horizontal M4 stripes across their full width, every 0.768 um. M5 straps run over
+each SRAM and pick up every stripe they cross, and M6 straps join the M5 straps to the mesh.
+
+Static IR drop is at most 3% on each rail, which is 21 mV of the 0.7 V supply at the typical corner of the analysis,
+with 1.5 mW in each SRAM (2.1 mA, 21 mW for all 14). The M9 straps feed the mesh over the whole block. The drop is
+therefore set mainly by the M5 and M6 straps and the via stacks near the SRAMs, where the current is densest. The
+logic's power comes from the activity of the testbench's workload run.
+
+Final revision
+--------------
+
+The final revision adds a token-bucket bandwidth regulator for each port and direction, eight buckets in the port
+units. Each bucket has a programmable rate and burst and is debited by one token for each 64-byte sub-request. While a
+bucket is empty, its over-budget bit reaches both egresses over registered wires, and the arbiter treats that port's
+class 1 and class 2 entries of that direction as class 0 until the bucket refills. The regulator's 16 rate and burst
+registers use the address range that the base reserves.
+
+The revision adds no pins and about 8% of logic. It is a patch applied to a copy of the base RTL and testbench, built on
+the base's floorplan database with the same outline, pins and macro placement, and signed off with the same limits.
+The base omits the regulator until the DRAM controller owners approve the demotion rule, and first samples ship on
+the base.

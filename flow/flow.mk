@@ -1,0 +1,74 @@
+FLOW_DESIGN := noc_slice
+FLOW_BUILD := build/$(FLOW_DESIGN)
+FLOW_LOGS := $(FLOW_BUILD)/logs
+DESIGN_JSON ?= design.json
+
+# RTL in design.json's order, else the package ahead of the other files
+ifneq ($(wildcard $(DESIGN_JSON)),)
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+else
+DESIGN_FILES := rtl/noc_pkg.sv $(filter-out rtl/noc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+export DESIGN_FILES
+
+FLOW_SETTINGS := flow/common.tcl flow/$(FLOW_DESIGN)/setup.tcl
+FLOW_SDC := constraints/$(FLOW_DESIGN)_func.sdc constraints/$(FLOW_DESIGN)_shift.sdc
+
+# Each stage's inputs, the previous stage's output first. A stage runs again only when the content of one of
+# them changes: its stamp file is rewritten only then, so file dates alone start nothing.
+synth_inputs := $(DESIGN_FILES) flow/synth.tcl $(FLOW_SETTINGS)
+floorplan_inputs := $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+pdn_inputs := $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+place_inputs := $(FLOW_BUILD)/pdn.odb flow/place.tcl flow/report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+
+$(FLOW_BUILD)/%.md5: FORCE
+	@mkdir -p $(FLOW_LOGS)
+	@md5sum $($*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/floorplan.md5: $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/pdn.md5: $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/place.md5: $(FLOW_BUILD)/pdn.odb
+
+# Runs one stage with its log and wall time; on failure the log's tail is shown.
+define flow_run
+	@echo "$(1): $(2)"
+	@start=$$(date +%s); \
+	  $(2) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 40 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s" | tee $(FLOW_LOGS)/$(1).time
+endef
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.md5
+	$(call flow_run,synth,yosys -c flow/synth.tcl)
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.md5
+	$(call flow_run,floorplan,openroad -no_init -exit flow/floorplan.tcl)
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.md5
+	$(call flow_run,pdn,openroad -no_init -exit flow/pdn.tcl)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.md5
+	$(call flow_run,place,openroad -no_init -exit flow/place.tcl)
+
+$(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb
+
+# the picture for the README, in 16 colours to stay small
+doc/$(FLOW_DESIGN)_place.png: $(FLOW_BUILD)/place.png
+	convert $< -resize 720x -colors 16 $@
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/floorplan.odb
+pdn: $(FLOW_BUILD)/pdn.odb
+place: $(FLOW_BUILD)/place.odb doc/$(FLOW_DESIGN)_place.png
+
+# floorplan and scan targets of the placed design, and the same check seen to fail on a damaged copy
+check-floorplan: $(FLOW_BUILD)/place.odb
+	openroad -no_init -exit scripts/check_floorplan.tcl
+
+check-floorplan-bad: $(FLOW_BUILD)/place.odb
+	openroad -no_init -exit tests/cases/floorplan_damage.tcl > $(FLOW_LOGS)/floorplan_damage.log 2>&1
+	@if FLOORPLAN_DB=$(FLOW_BUILD)/damaged.odb openroad -no_init -exit scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
+
+FORCE:
+.PHONY: FORCE synth floorplan pdn place check-floorplan check-floorplan-bad
