@@ -1,0 +1,6 @@
+run,commit,stage,core_um,utilization_pct,cells,setup_wns_ps,setup_tns_ns,hold_wns_ps,overflow,drc,cell_area_um2,note
+r01,,synthesis,,,136530,,,,,,20617,ROB_SLOTS 32; first count
+r01b,fdf60b1,synthesis,,,129757,,,,,,19819,ROB_SLOTS 24
+r02a,,placement,170.0x187.0,77.9,135744,-361.1,-103.0,-19.6,,,20652,planned core; idle path
+r02b,,placement,225.6x248.2,44.7,137617,-378.8,-232.8,-19.4,,,20840,same RTL in a larger core
+r03,,placement,225.6x248.2,43.2,130402,-96.9,-21.1,-18.7,,,19983,local resets merged by synthesis; see r03
