@@ -2,7 +2,8 @@ noc_slice design review
 =======================
 
 Each row is a fault found by working a concrete case through the design before its RTL was written. Rows DR1 to DR11
-were found in the first version of the design, and rows SR1 to SR4 in a second pass over the revised one. Bench
+were found in the first version of the design, and rows SR1 to SR4 in a second pass over the revised one. Row SY1
+was found at the first synthesis of the RTL. Bench
 runs are named by their test argument, model checks are run by make model, and routed results come from the first full
 sign-off run, which is still to be made.
 
@@ -41,8 +42,8 @@ sign-off run, which is still to be made.
      - noc_rst_n falls 300 ps after an edge while s0_arvalid and s0_arready are high. The ready flop clears only at
        the next edge, where the master sees the AR accepted while the port is in reset, and the AR is lost.
      - medium
-     - Every valid and ready output is gated by the asynchronously asserted synchronized reset. Ready after release
-       and the APB error window after a noc_clk reset are specified.
+     - Every valid and ready output is gated by a two-flop synchronizer that noc_rst_n clears directly. Ready after
+       release and the APB error window after a noc_clk reset are specified.
      - test=reset
    * - DR5
      - In shift the flops that drive the SRAM enables and addresses hold random data, and a read and a write of one
@@ -50,21 +51,21 @@ sign-off run, which is still to be made.
        chain flush.
      - medium
      - The wrapper holds both enables low while scan_en is high, and its collision assertion is off in shift.
-     - scan shift simulation of every chain, first full sign-off run
+     - the first full sign-off run (not yet made)
    * - DR6
      - A ready pin that may reach only a flop tells the block of a transfer one cycle late. The block must then drop
        valid for a cycle, and every channel runs at half rate.
      - medium
      - Valid and data outputs come from flops through the reset gate and a buffer. A ready pin reaches the load
        enables of its output register through at most two small gates.
-     - test=workload, port timing at SS in the first full sign-off run
+     - test=workload, port timing in the first full sign-off run (not yet made)
    * - DR7
      - The flops that the first version named come to 19,300 to 25,000, which take 7,000 to 9,100 um2 against the
        7,570 um2 left for all cells. A 155 x 170 um core would start at 50 to 56%.
      - medium
-     - Area estimated from flop counts, first core near 170 x 187 um, outline fixed at RTL freeze from the first
-       synthesis.
-     - first synthesis count and starting utilization, first full sign-off run
+     - Area estimated from flop counts, first core near 170 x 187 um, outline fixed from the first synthesis. SY1
+       gives the outcome.
+     - the first full sign-off run (not yet made)
    * - DR8
      - The budget used 55 ps clock to output and 25 ps setup for a flop, against about 100 and 35 ps at SS, and the
        typical SRAM figures, while the kit's cells are 1.38 to 1.46 times slower at SS.
@@ -72,14 +73,14 @@ sign-off run, which is still to be made.
      - Budget restated to 731 ps of logic per stage, and 320 ps (estimate) for SRAM clock to output with only a
        register after it. A limit on east-port insertion delay was not taken, because port budgets count from the mean
        clock arrival at the port registers.
-     - setup at SS with scan, clock gates, OCV and uncertainty, first full sign-off run
+     - the first full sign-off run (not yet made)
    * - DR9
      - A slot is held for the controller latency L plus about 10 cycles, and one port alone gets 4 x 32 / (L + 10) beats
        per cycle, 0.93 at L = 127 and 0.70 with 24 slots. An unaligned 16-beat burst takes 5 slots.
      - medium
      - Round trip defined as the slot holding time, single-port rate given as 4 x ROB_SLOTS / round trip, figures
        stated for line-aligned bursts.
-     - test=workload with a round trip under 128 cycles, test=exhaust
+     - test=workload with a round trip under 96 cycles, test=exhaust
    * - DR10
      - One ID streams 16-beat writes that start 16 bytes into a line, so each burst ends in the line where the next
        begins. A check on the line alone makes every burst wait for the previous B, about 0.24 beat per cycle per
@@ -94,7 +95,8 @@ sign-off run, which is still to be made.
        response 9).
      - low
      - Receiver skids pass a flit straight through when empty, and the response count includes the SRAM read stage.
-       The derived latency is 6 cycles each way on the longest paths, against 8.
+       The derived latency on the longest paths is 7 cycles for a request, with the egress input registers added
+       later, and 6 for a response, against 8.
      - test=latency
    * - SR1
      - A master sends writes to one channel, then a read, and gives the writes' W data only after the read data has
@@ -120,7 +122,7 @@ sign-off run, which is still to be made.
      - medium
      - Response lanes are point to point for every channel and port, each with a four-entry buffer at its egress,
        sized for the read goal.
-     - test=workload (read figure with random return order), test=random
+     - test=workload (read figure with random return order), test=random (seed 1 and 2)
    * - SR4
      - GRANULE changes from 6 to 7 while memory holds data. A line written under 6 is in one controller's memory, and a
        read of the same address under 7 goes to the other channel and returns other data.
@@ -128,3 +130,12 @@ sign-off run, which is still to be made.
      - A GRANULE write is accepted only while STATUS.IDLE is 1, and completes with PSLVERR otherwise. GRANULE must be
        set before memory holds data to keep.
      - test=apb
+   * - SY1
+     - The first synthesis, at ROB_SLOTS 32, gives 136,530 cells and 38,970 flops against the estimate of 50,000 and
+       21,000. The 170 x 187 um core starts at 78%.
+     - high
+     - ROB_SLOTS reduced to 24, which gives 129,757 cells, 37,881 flops and 19,819 um2, 2.6 times the estimate. The
+       rest is function that the estimate left out: the point-to-point response lanes with their buffers in each
+       egress, the port's two same-line tables and the hold registers. The core is resized to 225.6 x 248.2 um for
+       43.2% at placement.
+     - test=exhaust, test=workload (single-port figure), the first full sign-off run (not yet made)

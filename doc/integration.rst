@@ -16,8 +16,10 @@ mean clock arrival at the port registers, and the Liberty model gives the insert
 balance against.
 
 noc_rst_n and apb_rst_n are active low and may be asserted at any time, without a clock. Each is released through a
-two-flop synchronizer in its own domain, which holds the domain in reset for two more edges after the pin rises. The
-clock of a domain must run while its reset is released, and no minimum pulse width applies beyond that of the
+two-flop synchronizer in its own domain. The apb_clk domain leaves reset at the second apb_clk edge after apb_rst_n
+rises. In noc_clk each unit has a second synchronizer of its own, so the slice leaves reset at the fourth noc_clk edge
+after noc_rst_n rises and accepts its first transfer at the fifth. The clock of a domain must run while its reset is
+released, and no minimum pulse width applies beyond that of the
 synchronizer's flops. test_mode must be 0 in functional operation.
 
 A noc_clk reset drops every transaction in flight and returns no response for it. The DRAM controller front ends and
@@ -44,7 +46,7 @@ across IDs, and may hold AWREADY until they have the W data. They must meet thes
 * Every AR gets exactly AxLEN + 1 R beats, and every AW one B. RLAST is not used.
 * A response carries the ID of a transaction that is outstanding.
 
-Up to 128 reads and 128 writes can be outstanding on one channel, each on its own ID.
+Up to 96 reads and 128 writes can be outstanding on one channel, each on its own ID.
 
 GRANULE programming
 -------------------

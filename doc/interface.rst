@@ -132,7 +132,7 @@ resets, scan_en, test_mode, scan pins     45% of period 45% of period the mode's
 ========================================= ============= ============= =========
 
 No path runs from an input pin to an output pin through logic only. Every AXI valid, ID and data output comes from a
-flop. Every valid and ready output is also gated by the synchronized reset of its domain.
+flop. Every valid and ready output is also gated by a signal that falls with the reset pin of its domain.
 
 Transactions
 ------------
@@ -170,7 +170,7 @@ Field              Value
 AxADDR             {A[39:6] of the sub-request's line, start beat[1:0], 4'b0000}
 AxLEN              beats of the sub-request - 1
 AxQOS              AxQOS of the burst
-ARID               {port[1:0], read slot[4:0]}, read slot below ROB_SLOTS (32)
+ARID               {port[1:0], read slot[4:0]}, read slot below ROB_SLOTS (24)
 AWID               {port[1:0], write tag[4:0]}
 WDATA, WSTRB       the master's beat, unchanged
 WLAST              high on the last beat of each sub-request
@@ -178,7 +178,8 @@ WLAST              high on the last beat of each sub-request
 
 On each channel and direction, at most one transaction is outstanding on a downstream ID at a time. A read slot is
 reused only after the read of its last beat from the reorder SRAM has been issued, and a write tag only after its B
-has returned. An AR and an AW with the same ID value are unrelated. W beats leave in AW order, and AW may be issued
+has returned. Read slots and write tags are allocated lowest free first, as are the write slots at each egress.
+While both outputs of an egress can take a request, one waiting queue entry is granted every cycle. An AR and an AW with the same ID value are unrelated. W beats leave in AW order, and AW may be issued
 before the beats of its sub-request have arrived from the master.
 
 Responses
@@ -188,7 +189,8 @@ R beats carry the burst's ARID, the data and RRESP of their downstream beat, and
 RLAST from the controller is ignored, because the slice counts the beats of each read from its own ARLEN. One B is
 returned for each burst, after the B of every sub-request has returned, with the burst's AWID and the numerically
 largest BRESP of its sub-requests. mC_rready and mC_bready may be held low while the lane toward the addressed port is
-full. A response is never dropped.
+full. A response is never dropped. When the response lanes from both channels to one port hold a response, the port's
+reorder unit takes them in turn (round robin).
 
 Line hash
 ~~~~~~~~~
@@ -365,9 +367,10 @@ existing addresses to the other channel.
        through its two-flop synchronizer, which is at most six apb_clk edges after noc_rst_n rises
      - PSLVERR, no effect, read data 0
 
+The bridge samples apb_pwrite, apb_paddr and apb_pwdata at the first apb_clk edge of the access phase.
 apb_pready stays low in the access phase until the access has been performed in noc_clk. With the clocks at their
-nominal periods, an access has four wait states: the request is performed in noc_clk within the first apb_clk cycle,
-and the answer takes two synchronizer stages and the apb_pready register. An access answered with PSLVERR in the
+nominal periods, an access takes the setup cycle and five access cycles (four wait states): the request is performed
+in noc_clk within the first apb_clk cycle, and the answer takes two synchronizer stages and the apb_pready register. An access answered with PSLVERR in the
 window after a noc_clk reset has one wait state. apb_prdata and apb_pslverr are valid while apb_pready is high.
 
 Resets
@@ -390,11 +393,12 @@ Resets
      - The APB side of the bridge, which answers accesses with PSLVERR.
      - The registers and all traffic.
    * - release
-     - The synchronized reset releases at the second noc_clk edge after noc_rst_n rises.
+     - The block's synchronized reset releases at the second noc_clk edge after noc_rst_n rises, and the reset of
+       every unit and the gating of the valid and ready pins at the fourth.
      - The synchronized reset releases at the second apb_clk edge after apb_rst_n rises.
    * - first transfer
-     - Ready outputs rise with the release, at the second noc_clk edge after noc_rst_n rises. A transfer presented
-       in the cycle that follows is accepted at the third edge.
+     - Ready outputs rise at the fourth noc_clk edge after noc_rst_n rises. A transfer presented after the rise is
+       accepted at the fifth edge.
      - An access whose setup phase starts in the first apb_clk cycle after release is performed, unless it falls in
        the window after a noc_clk reset.
 
@@ -425,7 +429,7 @@ The testbench prints each figure as a FIGURE line with the name below.
    * - read_beats_per_kcycle
      - at least 1950
      - R beats at the west ports per 1000 cycles, four ports reading evenly with line-aligned 16-beat bursts, random
-       return order and a round trip under 128 cycles.
+       return order and a round trip under 96 cycles.
    * - write_beats_per_kcycle
      - at least 1950
      - W beats accepted at the west ports per 1000 cycles, four ports writing evenly.

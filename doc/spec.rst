@@ -46,8 +46,8 @@ Units
    * - Channel egress
      - noc_egress
      - 2
-     - 16-entry request queue, QoS arbiter, 32 write slots over three SRAMs, W sequencer, AXI4 master output
-       registers, response lane registers and buffers, credit return
+     - header and write-data input registers, 16-entry request queue, QoS arbiter, 32 write slots over three
+       SRAMs, W sequencer, AXI4 master output registers, response lane registers and buffers, credit return
    * - Registers
      - noc_regs, noc_apb_bridge
      - 1
@@ -58,8 +58,10 @@ synchronizer) and noc_reset_sync. The common primitives are noc_skid (one held e
 through when empty, with ready from a flop), noc_pipe (register slice), noc_fifo and noc_rr_arbiter. Clock gates are
 inserted by synthesis on register groups with a common enable.
 
-ROB_SLOTS is the sizing parameter of the reorder unit. It is 32 and may be set from 24 to 32, because the 7-bit
-downstream ID and the 128-word SRAMs hold at most 32 four-beat slots.
+ROB_SLOTS is the sizing parameter of the reorder unit. It is 24 and may be set from 24 to 32. The 7-bit downstream ID
+and the 128-word SRAMs hold at most 32 four-beat slots, and 24 keeps a single port at one beat per cycle for round trips under 96 cycles (see
+Rate). The first synthesis was made at 32 and the value was then reduced to 24 to bring the cell count nearer the
+estimate (see Size).
 
 Transactions
 ------------
@@ -103,8 +105,9 @@ A false match of the hash only delays a sub-request. The exact fold is given in 
 Egress side
 ~~~~~~~~~~~
 
-The egress writes each header into the queue entry that its port owns for its direction, and each write beat into
-the W SRAMs at {port, write slot, beat} through a write register. Every header and beat has a reserved place, so the
+Headers and write beats arrive from the merges in the switch, and the egress registers each of them on entry. It then
+writes each header into the queue entry that its port owns for its direction, and each write beat into the W SRAMs at
+{port, write slot, beat} through a write register. Every header and beat has a reserved place, so the
 egress inputs never stall. The arbiter grants one entry per cycle into a grant register, and the entry is then handed
 to the AR or AW output. The W sequencer keeps the write slots in AW order and reads each beat as soon as it has been
 written, into a register and through a four-beat buffer to the W output. When the read of a slot's last beat is
@@ -228,7 +231,7 @@ specification. noc_apb_bridge takes one APB access at a time in apb_clk and pass
 toggling a request phase, which noc_regs answers by copying it into a served phase once the result is held. Address
 and data stay stable while the request is up. Matching phases rather than levels keeps a reset of either side from
 pairing an answer with the wrong request. noc_regs performs the access in one noc_clk cycle and drives the
-configuration outputs. IDLE is the AND of the idle outputs of every unit.
+configuration outputs. IDLE is the AND of the idle outputs of every unit, registered once in noc_clk.
 
 Pipeline and latency
 --------------------
@@ -260,12 +263,15 @@ Request, port 0 to channel 1:
      - cross-link register 1 to 2 (switch 1)
      - receiver skid, round robin with port 1
    * - t+4
-     - queue entry with class and age (egress 1)
+     - header input register (egress 1)
      - receiver skid at switch 2, round robin into the egress
    * - t+5
+     - queue entry with class and age
+     - entry chosen by port and direction, class from AxQOS
+   * - t+6
      - grant register
      - arbitration
-   * - t+6
+   * - t+7
      - AR output register
      - entry select, m1_arvalid rises after this edge
 
@@ -300,9 +306,41 @@ Response, channel 1 to port 0:
      - R output register
      - SRAM data straight into the register, s0_rvalid rises after this edge
 
-The read of a beat at t+5 always falls one edge after its write at t+4. Both the farthest request and the farthest
-response take 6 cycles against the limit of 8. Every other pair takes 5 each way, one register less in the column.
-The figures are confirmed by the testbench's latency run.
+The read of a beat at t+5 always falls one edge after its write at t+4. Every request to the far channel takes 7
+cycles and every request to the near channel 6, one register less in the column. The responses to the far outer row
+take 6 cycles and all others 5. A write response takes 5 cycles on the farthest pairs. All are within the limit of 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Latency (cycles)
+     - Derived
+     - Measured
+     - Limit
+   * - request, farthest pairs
+     - 7
+     - 7
+     - 8
+   * - request, all other pairs
+     - 6 or 7
+     - 7
+     - 8
+   * - read response, farthest pairs
+     - 6
+     - 6
+     - 8
+   * - read response, all other pairs
+     - 5
+     - 5
+     - 8
+   * - write response, farthest pairs
+     -
+     - 5
+     - 8
+
+The measured figures are the maximum over the pairs of each group in the testbench's latency run. The other pairs
+include ports 1 and 2 to their far channel, so their request maximum is 7.
 
 Rate
 ----
@@ -313,44 +351,56 @@ on a channel.
 
 The round trip of a read is the time its slot is held, from allocation to the read of its last beat from the reorder
 SRAM. Let L be the controller latency from the AR handshake to the first R handshake. In the request table the slot is
-allocated at edge t+2, and the AR handshake follows five edges later at the earliest. In the response table the first
+allocated at edge t+2, and the AR handshake follows six edges later at the earliest. In the response table the first
 beat is read from the SRAM five edges after its R handshake, the fourth beat three edges after that, and the slot is
-free one edge later. A four-beat slot is therefore held for 5 + L + 9 = L + 14 cycles on the longest paths and L + 12
+free one edge later. A four-beat slot is therefore held for 6 + L + 9 = L + 15 cycles on the longest paths and L + 13
 on the shortest. One slot carries four beats per round trip, and a port reading alone gets
 
    rate = min(1, 4 x ROB_SLOTS / round trip) beats per cycle,
 
-which is one beat per cycle while the round trip stays under 128 cycles at 32 slots (96 at 24). The figures hold for
+which is one beat per cycle while the round trip stays under 96 cycles at 24 slots. The figures hold for
 line-aligned bursts, because a line-aligned 16-beat burst takes 4 slots and an unaligned one 5.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 15 55
+   :widths: 26 12 14 48
 
    * - Traffic
      - Beats per cycle
+     - Measured (per 1000 cycles)
      - Derivation
    * - four ports reading evenly
      - 2
+     - 2015
      - Each controller R channel returns one beat per cycle. Each port needs 0.5, which its slots give while
-       4 x ROB_SLOTS / round trip is at least 0.5, a round trip of up to 256 cycles at 32 slots.
+       4 x ROB_SLOTS / round trip is at least 0.5, a round trip of up to 192 cycles.
    * - four ports writing evenly
      - 2
+     - 1995
      - Each controller W channel takes one beat per cycle. Each port sends 0.5 beat per cycle, a quarter to each
        channel, with 8 write slots (32 beats) per channel held only until the beats leave the egress.
    * - reads and writes at once
      - 4
+     - 3999
      - Each channel takes one header every two cycles (a quarter for each direction), one write beat on the data
        sub-lane and one R beat on the response lanes, each within one flit per cycle.
    * - one port reading
      - 1
+     - 951
      - By the formula above.
+   * - one ID writing unaligned 16-beat bursts back to back
+     - 1
+     - 1000
+     - The beat masks of consecutive bursts do not overlap, so no write is held.
+
+The figures were measured by the testbench's workload run, with a controller read latency of 60 to 80 cycles, which
+keeps the round trip under 96 cycles, and the unaligned writes by its sameline run on one port.
 
 Two further limits hold for a single port. The reorder unit merges its two lanes at one beat per cycle, which is also
-the port's R rate. A queue entry credit is usable again about 7 cycles after its header leaves the port on the longest
-paths (2 to the queue, 2 to the grant and hand-off, and 3 back through the credit registers and the port's count).
-Two entries then carry at most 2 x 4 / 7, about 1.1 beats per cycle, for one port, one channel and one direction. A
-port that streams to a single channel (GRANULE 12 on one 4 KB page) has little margin left on the queue credits.
+the port's R rate. A queue entry credit is usable again about 8 cycles after its header leaves the port on the longest
+paths (3 to the queue, 2 to the grant and hand-off, and 3 back through the credit registers and the port's count).
+Two entries then carry at most 2 x 4 / 8, one beat per cycle, for one port, one channel and one direction. A port that
+streams to a single channel (GRANULE 12 on one 4 KB page) has no margin left on the queue credits.
 
 Read returns that meet at one port are absorbed by the lane buffers. Both channels may send to one port in the same
 cycle, and the port takes one of them while the other waits in its own lane. The four-entry response lane buffers are
@@ -407,21 +457,29 @@ write data and read data, and the reset status used by the bridge. The handshake
 noc_sync, and the held values are qualified by the synchronized handshake.
 
 noc_rst_n and apb_rst_n are active low, asserted asynchronously and released through noc_reset_sync (two flops) in
-their own domain. All other flops, apart from those of the synchronizers, reset synchronously from the synchronized
-reset, because ASAP7 scan flops have no asynchronous reset. Registers that hold only data are not reset. Every valid
-and ready output is the AND of a flop and the synchronized reset of its domain, which is asserted asynchronously. No
-port accepts or offers a transfer from the moment its reset asserts, before any clock edge. What a reset of each
-domain does on its own is specified in the interface specification.
+their own domain. In noc_clk every port unit, reorder unit, switch and egress then has its own noc_reset_sync, fed by
+the block's synchronized reset, so that no reset net crosses the die. The registers and the bridge take the block's
+synchronized reset directly. All other flops, apart from those of the synchronizers, reset synchronously, because
+ASAP7 scan flops have no asynchronous reset. Registers that hold only data are not reset.
 
-The modes are func and shift. Shift runs both clocks at 10 ns (100 MHz) with scan_en high. test_mode selects the reset
-pins in place of the synchronized resets, which puts the resets under direct control in test.
+Every valid and ready output is the AND of a flop and a gate signal. The gate signals come from separate two-flop
+synchronizers, one for each west port and one for each east port, that are cleared directly by noc_rst_n and sample
+the block's synchronized reset. They release on the same edge as the units, and no port accepts or offers a transfer
+from the moment noc_rst_n falls, before any clock edge. apb_pready is gated in the same way by the synchronized
+apb_clk reset. After noc_rst_n rises, the block's synchronizer releases at the second noc_clk edge and the units and
+gates at the fourth, and a transfer presented then is accepted at the fifth. What a reset of each domain does on its
+own is specified in the interface specification.
+
+The modes are func and shift. Shift runs both clocks at 10 ns (100 MHz) with scan_en high. With test_mode high the
+reset pin of each domain replaces every synchronized reset and every gate signal, which puts the resets under direct
+control in test.
 
 Scan
 ~~~~
 
 Scan uses 16 chains on noc_clk and one on apb_clk, on the ports scan_en, test_mode, scan_in[16:0] and scan_out[16:0].
-The RTL declares the ports and ties scan_out low, and the chains are stitched in the flow. With 21,000 to 24,000 flops
-the noc_clk chains hold about 1,300 to 1,500 flops each. The test enable of every clock gate is scan_en, which keeps
+The RTL declares the ports and ties scan_out low, and the chains are stitched in the flow. With about 37,900 flops
+the noc_clk chains hold about 2,400 flops each. The test enable of every clock gate is scan_en, which keeps
 every clock running in shift. No chain ends on the first stage of a synchronizer. The SRAM enables are held low during
 shift, as described under Memories.
 
@@ -431,47 +489,41 @@ Floorplan
 Size
 ~~~~
 
-The unit estimates give about 50,000 cells before scan and clock tree, about 21,000 of them flops. Flops are counted
-as SDFHx1 (1.35 x 0.27 um, 0.365 um2) and other cells at about 0.08 um2. Each macro is 8.36 x 33.6 um (281 um2).
+The unit estimates gave about 50,000 cells before scan and clock tree, about 21,000 of them flops. The design as
+synthesized is 2.6 times that count. Yosys at SS with RVT cells gives:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - Item
-     - Count
-     - Area each (um2)
-     - Area (um2)
-   * - scan flops
-     - 21,000
-     - 0.365
-     - 7,660
-   * - other cells
-     - 29,000
-     - 0.08
-     - 2,320
-   * - fakeregfile_128x64
-     - 14
-     - 281
-     - 3,930
-   * - total
+   * - Synthesis
+     - Cells
+     - Flops
+     - Cell area (um2)
+   * - ROB_SLOTS 32 (first synthesis)
+     - 136,530
+     - 38,970
      -
-     -
-     - 13,900
+   * - ROB_SLOTS 24
+     - 129,757
+     - 37,881
+     - 19,819
 
-At 44% starting utilization (cells, taps and macros over the core) the core needs 13,900 / 0.44 = 31,600 um2. With
-the required aspect of 1.1 tall to 1 wide this is 169.5 x 186.5 um, and the core is near 170 x 187 um, rounded to the
-row and site grid.
+The estimate left out storage that the design needs for its function. The response lanes are point to point, one for
+every pair of channel and port, and each has its register and a four-entry buffer of 136-bit R flits in its egress.
+Each port keeps two same-line tables, one for writes by tag and one for reads by slot, with a line hash and beat mask
+per entry. Hold registers sit at every input and output channel, at every row crossing and around every SRAM. The
+difference is therefore function that the estimate did not count, and the outline is sized from the synthesized
+design. ROB_SLOTS is 24, the lowest value of its range, because it gives the count nearest the estimate.
 
-The estimate is low where the design has since added storage. The eight response lane buffers hold four 136-bit R
-flits each, about 4,400 flops that the estimate does not contain. The column itself holds about 3,100 flops against
-the 4,400 allowed, because switches 0 and 3 are wiring only. Each middle switch has five request receiver skids of
-206 flops (53 + 151 bits and two valids), a cross-link register of 206, and a skid and a register of 145 for the far
-egress's responses. With about 24,000 flops the 170 x 187 um core would start near 47% and the final revision near
-50%. The outline is therefore fixed at RTL freeze from the first synthesis, for 44% on the base.
+The starting utilization counts cells, taps and macros over the core. At placement the cells take 19,983 um2, the
+taps about 270 um2, and the 14 macros (8.36 x 33.6 um, 281 um2 each) 3,934 um2, 24,190 um2 in all. For 43.2% the core
+needs 24,190 / 0.432 = 56,000 um2. With the required aspect of 1.1 tall to 1 wide this is 225.6 um wide by 248.2 um
+tall. The first core of 170 x 187 um was sized for the 50,000-cell estimate at 44%, started at 78% with the
+synthesized design, and was replaced.
 
-The final revision adds about 8% of logic and no macros. On a base at 44% that is about 2.5 points, and the final
-revision starts near 46.5%, within its limit of 48%.
+The final revision adds about 8% of logic and no macros, about 1,600 um2 or 2.9 points, and starts near 46%, within
+its limit of 48%.
 
 Placement
 ~~~~~~~~~
@@ -491,13 +543,13 @@ Placement
 
    > and < mark the edge that carries an SRAM's signal pins.
 
-Each port row is a band of 46.75 um (187 / 4), and every SRAM is centred in its band, which leaves about 6.6 um above
-and below it. The port logic fills the first 31 um from the west edge, beside its pins. The kit's SRAM has all signal
-pins on its west edge on M4, so the west SRAM of each reorder unit is mirrored (MY). The two then face each other
-across about 30 um that holds the reorder logic, and the reorder unit reaches both pin edges without crossing a
-macro. The switch column follows, from about 77 to 101 um. In rows 1 and 2 the egress SRAMs stand from about 101 to
-144 um, the first two facing each other across about 13 um and the third mirrored toward the egress logic, which
-fills the last 26 um against the east pins. The east part of rows 0 and 3 holds the registers and the egress logic
+Each port row is a band of 62.05 um (248.2 / 4), and every SRAM is centred in its band, which leaves about 14.2 um
+above and below it. The port logic fills the first 38 um from the west edge, beside its pins. The kit's SRAM has all
+signal pins on its west edge on M4, so the west SRAM of each reorder unit is mirrored (MY). The two stand at 17% and
+42.5% of the core width and face each other across about 49 um that holds the reorder logic, and the reorder unit
+reaches both pin edges without crossing a macro. The switch column follows, from about 104 to 126 um. In rows 1 and 2
+the egress SRAMs stand from about 126 to 170 um, the first two facing each other across about 14 um and the third,
+5 um behind the second, mirrored toward the egress logic, which fills the last 55 um against the east pins. The east part of rows 0 and 3 holds the registers and the egress logic
 that does not fit in the middle rows.
 
 Macros stand at least 5 um apart, and each has a keep-out of 1.08 um. Channels narrower than 10 um get soft blockages
@@ -536,10 +588,10 @@ lane 147 and a credit word 6.
      - 12
      - 722
 
-Vertical tracks on M3, M5 and M7 give about 64 per um (pitches of 36, 48 and 64 nm). The switch column, about 24 um
-wide and free of macros, has about 1,540 of them. M5 and M7 over the reorder SRAM to its west and the egress SRAM to
+Vertical tracks on M3, M5 and M7 give about 64 per um (pitches of 36, 48 and 64 nm). The switch column, about 22 um
+wide and free of macros, has about 1,410 of them. M5 and M7 over the reorder SRAM to its west and the egress SRAM to
 its east add about 610 more (36.5 per um over 2 x 8.36 um). The 1,028 wires of the middle boundary then take about
-half of the 2,150 tracks within reach, and the other half is left for local routing and the power straps.
+half of the 2,020 tracks within reach, and the other half is left for local routing and the power straps.
 
 Pins
 ~~~~
@@ -555,11 +607,11 @@ Pins
    * - west
      - s0 to s3, north to south, each in its own row band
      - 4 x 408
-     - 1,700 tracks per band on M4 and M6, 24% used
+     - 2,260 tracks per band on M4 and M6, 18% used
    * - east
      - m0 above m1, in the middle half of the edge
      - 2 x 408
-     - 3,400 tracks on M4 and M6, 24% used
+     - 4,520 tracks on M4 and M6, 18% used
    * - north
      - APB, clocks, resets, scan, test_mode
      - 121
@@ -614,7 +666,7 @@ buffer tree to the load enables of its output register (about 150 flops for W). 
 tightest of these. An output pin is driven from a flop through a buffer, and for a valid or ready also through the
 reset AND gate. Port budgets count from the mean clock arrival at the port registers, so the skew of the port
 registers matters at the ports, not the insertion delay. The middle switches meet the most wire and merge three inputs
-on each request sub-lane, while a row hop is only about 47 um.
+on each request sub-lane, while a row hop is only about 62 um.
 
 Power grid
 ----------
