@@ -22,8 +22,8 @@ otherwise; the placed figures come from run r03 in `runs/`.
 | mixed beats per kcycle | at least 3900 | 3999 | bench, test=workload |
 | request latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
 | response latency, farthest pair | at most 8 cycles | 6 | bench, test=latency |
-| coverage, lines and branches | at least 90% | 99.8% and 99.7% | signoff coverage |
-| mutants caught, all and control | 85% and 70% | see runs/ | signoff mutants |
+| coverage, lines and branches | at least 90% | 99.8% and 99.8% | signoff coverage |
+| mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 | signoff mutants |
 | cells (synthesized) | about 50,000 planned, at most 150,000 | 129,757 | synthesis, r01 |
 | starting utilization | 44% | 43.2% in a 225.6 x 248.2 um core | placement, r03 |
 | setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -96.9 ps, TNS -21.1 ns | placement, r03 |
