@@ -19,9 +19,11 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-set names [lmap inst [$block getInsts] {$inst getName}]
-set strobe [lindex [lsearch -all -inline $names {g_egress*0*.u_egress.strobe*}] 0]
-set sram [$block findInst $strobe]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match {g_egress*0*.u_egress.strobe*} [$inst getName]]} {
+    set sram $inst
+  }
+}
 set box [$sram getBBox]
 set x [$box xMin]
 set y [$box yMin]
