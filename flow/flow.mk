@@ -52,14 +52,15 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.md5
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb
 
-# the picture for the README, in 16 colours to stay small
+# the picture for the README, in 16 colours to stay small (ImageMagick, outside CI)
 doc/$(FLOW_DESIGN)_place.png: $(FLOW_BUILD)/place.png
 	convert $< -resize 720x -colors 16 $@
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
-place: $(FLOW_BUILD)/place.odb doc/$(FLOW_DESIGN)_place.png
+place: $(FLOW_BUILD)/place.odb
+picture: doc/$(FLOW_DESIGN)_place.png
 
 # floorplan and scan targets of the placed design, and the same check seen to fail on a damaged copy
 check-floorplan: $(FLOW_BUILD)/place.odb
@@ -71,4 +72,4 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 
 FORCE:
-.PHONY: FORCE synth floorplan pdn place check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan pdn place picture check-floorplan check-floorplan-bad

@@ -4,3 +4,4 @@ r01b,fdf60b1,synthesis,,,129757,,,,,,19819,ROB_SLOTS 24
 r02a,,placement,170.0x187.0,77.9,135744,-361.1,-103.0,-19.6,,,20652,planned core; idle path
 r02b,,placement,225.6x248.2,44.7,137617,-378.8,-232.8,-19.4,,,20840,same RTL in a larger core
 r03,,placement,225.6x248.2,43.2,130402,-96.9,-21.1,-18.7,,,19983,local resets merged by synthesis; see r03
+r04,a8ea109,placement,225.6x248.2,43.6,131942,-81.1,-2.3,-18.0,,,20199,CI run from a clean clone

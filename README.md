@@ -12,8 +12,8 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 ## Status
 
 The base revision is taken through placement. Clock tree, routing, GDS and the full sign-off run are not made yet,
-so nothing is signed off. The figures below come from the commit that carries this README unless a row says
-otherwise; the placed figures come from run r03 in `runs/`.
+so nothing is signed off. Every figure below comes from one `make ci` run on a clean clone of commit a8ea109
+(runs/r04 and runs/v01); the commits after it change documents, records and the floorplan check's bad input only.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -24,16 +24,19 @@ otherwise; the placed figures come from run r03 in `runs/`.
 | response latency, farthest pair | at most 8 cycles | 6 | bench, test=latency |
 | coverage, lines and branches | at least 90% | 99.8% and 99.8% | signoff coverage |
 | mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 | signoff mutants |
-| cells (synthesized) | about 50,000 planned, at most 150,000 | 129,757 | synthesis, r01 |
-| starting utilization | 44% | 43.2% in a 225.6 x 248.2 um core | placement, r03 |
-| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -96.9 ps, TNS -21.1 ns | placement, r03 |
+| cells (synthesized) | about 50,000 planned, at most 150,000 | 131,942 | synthesis, r04 |
+| starting utilization | 44% | 43.6% in a 225.6 x 248.2 um core | placement, r04 |
+| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -81.1 ps, TNS -2.3 ns | placement, r04 |
 | setup and hold at SS and FF, routed | 0 | not run | |
-| SLVT share | at most 28% | 0% (RVT and LVT only so far) | synthesis |
+| SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only so far) | flow settings |
 | static IR drop per rail | at most 3% | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
-Open: placed timing misses the milestone bar by about 50 ps; the cell count is 2.6 times the estimate (runs/r01);
-the clock tree, scan stitching, routing, power and IR analysis and the full sign-off run are the next work.
+Closed: the function, the bench goals, coverage and mutants, the locked constraints' early checks and the
+floorplan targets at placement. Open: placed timing misses the bar of this stage by 34 ps (the header hop across
+the middle into egress 0, see runs/r04); the cell count is 2.6 times the estimate (runs/r01); the clock tree, scan
+stitching, routing, power and IR analysis and the full sign-off run are the next work. `make ci` takes about 58
+minutes here, most of it timing-driven global placement of 132,000 cells, against an aim of 20.
 
 ## Building and testing
 
