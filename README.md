@@ -13,7 +13,8 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 
 The base revision is taken through placement. Clock tree, routing, GDS and the full sign-off run are not made yet,
 so nothing is signed off. Every figure below comes from one `make ci` run on a clean clone of commit a8ea109
-(runs/r04 and runs/v01); the commits after it change documents, records and the floorplan check's bad input only.
+(runs/r04 and runs/v01); the commits after it change documents, records, the floorplan check's bad input and the make target of the
+README picture only.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -55,6 +56,7 @@ Other targets:
 |---|---|
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages; each writes `build/noc_slice/STAGE.odb` and restarts only when its inputs' content changes |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make picture` | the README picture from the placed design (needs ImageMagick) |
 | `make model` | the two Murphi models in `model/` (outside CI, about five minutes) |
 
 ## Tools
