@@ -184,7 +184,7 @@ begin
   end;
 end;
 
--- helpers
+-- common procedures
 
 function chan(l: line_t): chan_t;
 begin
