@@ -19,7 +19,8 @@ FLOW_SDC := constraints/$(FLOW_DESIGN)_func.sdc constraints/$(FLOW_DESIGN)_shift
 synth_inputs := $(DESIGN_FILES) flow/synth.tcl $(FLOW_SETTINGS)
 floorplan_inputs := $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 pdn_inputs := $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
-place_inputs := $(FLOW_BUILD)/pdn.odb flow/place.tcl flow/report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+global_place_inputs := $(FLOW_BUILD)/pdn.odb flow/global_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+place_inputs := $(FLOW_BUILD)/global_place.odb flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 
 $(FLOW_BUILD)/%.md5: FORCE
 	@mkdir -p $(FLOW_LOGS)
@@ -28,7 +29,8 @@ $(FLOW_BUILD)/%.md5: FORCE
 
 $(FLOW_BUILD)/floorplan.md5: $(FLOW_BUILD)/synth.v
 $(FLOW_BUILD)/pdn.md5: $(FLOW_BUILD)/floorplan.odb
-$(FLOW_BUILD)/place.md5: $(FLOW_BUILD)/pdn.odb
+$(FLOW_BUILD)/global_place.md5: $(FLOW_BUILD)/pdn.odb
+$(FLOW_BUILD)/place.md5: $(FLOW_BUILD)/global_place.odb
 
 # Runs one stage with its log and wall time; on failure the log's tail is shown.
 define flow_run
@@ -47,6 +49,9 @@ $(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.md5
 $(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.md5
 	$(call flow_run,pdn,openroad -no_init -exit flow/pdn.tcl)
 
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.md5
+	$(call flow_run,global_place,openroad -no_init -exit flow/global_place.tcl)
+
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.md5
 	$(call flow_run,place,openroad -no_init -exit flow/place.tcl)
 
@@ -59,6 +64,7 @@ doc/$(FLOW_DESIGN)_place.png: $(FLOW_BUILD)/place.png
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
+global_place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/place.odb
 picture: doc/$(FLOW_DESIGN)_place.png
 
@@ -72,4 +78,4 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 
 FORCE:
-.PHONY: FORCE synth floorplan pdn place picture check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan pdn global_place place picture check-floorplan check-floorplan-bad

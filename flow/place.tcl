@@ -5,24 +5,52 @@ file mkdir $build_dir/reports
 set start [clock seconds]
 
 read_kit $slow_corner $flavours $macros
-read_db $build_dir/pdn.odb
+read_db $build_dir/global_place.odb
+
+# Clock gates whose enable synthesis reduced to a constant 1 are taken out and their registers clocked directly.
+# OpenSTA passes no clock edge through such a gate, so its registers would be left untimed.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate} {
+    continue
+  }
+  set enable [[$inst findITerm ENA] getNet]
+  set driver [$enable getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne [lindex $tie_high 0]} {
+    continue
+  }
+  set clock [[$inst findITerm CLK] getNet]
+  set gated [[$inst findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm connect $clock
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gated
+  if {[llength [$enable getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $enable
+  }
+}
+
+# Scan flops are swapped in and stitched by location once the cells have their places. The swap makes new
+# instances, so the constraints are read after it.
+source flow/scan.tcl
+write_stage scan
+
 read_constraints $sdc_func
 check_constraints
 set_kit_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set_dont_use $dont_use
 
-# global placement
-global_placement -timing_driven -routability_driven -density $place_density
-write_stage global_place
-set global_seconds [expr {[clock seconds] - $start}]
-
 # ties beside their loads, then slew, capacitance and fanout
 repair_tie_fanout -separation 1.0 [join $tie_low /]
 repair_tie_fanout -separation 1.0 [join $tie_high /]
 estimate_parasitics -placement
-# Repair skips a net under case analysis, so scan_en is freed while it runs. Unbuffered, its 1,100 clock gate
-# pins would break the slew limit in every mode.
+# Repair skips a net under case analysis, so scan_en is freed while it runs. Unbuffered, its 38,500 scan flop and
+# 1,100 clock gate pins would break the slew limit in every mode.
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -42,7 +70,7 @@ tee -file $build_dir/reports/place_checks.txt \
 tee -file $build_dir/reports/place_hold.txt {report_checks -path_delay min -group_path_count 5 -digits 1}
 tee -file $build_dir/reports/place_design.txt {report_design_area}
 tee -file $build_dir/reports/place_summary.txt {source flow/report.tcl}
-puts "global placement [expr {$global_seconds / 60}] min, placement [expr {$place_seconds / 60}] min"
+puts "placement [expr {$place_seconds / 60}] min"
 
 # picture, at a width where the cells show
 set ::env(QT_QPA_PLATFORM) offscreen

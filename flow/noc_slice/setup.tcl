@@ -1,5 +1,8 @@
 set design noc_slice
 set build_dir build/$design
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set build_dir $::env(FLOW_BUILD_DIR)
+}
 set threads 8
 
 # libraries
@@ -54,8 +57,14 @@ set north_groups {
 # The outline is sized for 44% at the first full synthesis; the final revision must start at 48% or less in it.
 set utilization_limit 48.0
 
-# scan
+# scan: 16 chains on noc_clk and one on apb_clk
 set scan_chains 17
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+}
+set scan_buffer BUFx2_ASAP7_75t_R
 
 # power grid
 set tap_distance 25
