@@ -1,9 +1,12 @@
 SIGNOFF_CONFIG := signoff/noc_slice.toml
 SIGNOFF_JOBS ?= 8
 
-all: place
+# the hand-off views of the routed block
+all: views
 
 include flow/flow.mk
+include scripts/checks.mk
+include tb/gate/gate.mk
 
 # bench on the RTL
 bench:
@@ -19,8 +22,14 @@ early: $(FLOW_BUILD)/place.odb
 
 ci: verify place early check-floorplan check-floorplan-bad
 
+# Everything from a clean checkout to GDS, the project's own checks with their bad inputs, and the full sign-off
+# run. The scan flush builds the final netlist in Verilator for about 15 minutes, twice.
+signoff: final views check-floorplan check-floorplan-bad check-clock check-clock-bad check-cells check-cells-bad \
+    scan-sim scan-sim-bad reset-sim reset-sim-bad
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/noc_slice
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model model
 
-.PHONY: all bench verify early ci model
+.PHONY: all bench verify early ci signoff model

@@ -478,10 +478,17 @@ Scan
 ~~~~
 
 Scan uses 16 chains on noc_clk and one on apb_clk, on the ports scan_en, test_mode, scan_in[16:0] and scan_out[16:0].
-The RTL declares the ports and ties scan_out low, and the chains are stitched in the flow. With about 37,900 flops
-the noc_clk chains hold about 2,400 flops each. The test enable of every clock gate is scan_en, which keeps
-every clock running in shift. No chain ends on the first stage of a synchronizer. The SRAM enables are held low during
-shift, as described under Memories.
+The RTL declares the ports and ties scan_out low, and the chains are stitched in the flow after global placement.
+Every flop without an asynchronous set or clear is swapped for its SDFH scan twin, which has only an inverted output,
+so each stage of a chain inverts. The synchronizer flops have asynchronous controls and no scan twin, and are left out
+of the chains, so no chain passes through or ends on a synchronizer stage. The 38,438 noc_clk flops give chains of
+2,402 or 2,403 flops, and the apb_clk chain holds 59.
+
+Each chain takes a column of the core, down its west half and up its east half, so that both ends lie near the
+scan pins on the north edge. Within a half, the flops of one clock net follow each other, so that neighbours in a
+chain share a clock branch and only the steps between branches need hold buffers in shift. Each scan_out pin is
+driven by a buffer from the last flop of its chain. The test enable of every clock gate is scan_en, which keeps every
+clock running in shift. The SRAM enables are held low during shift, as described under Memories.
 
 Floorplan
 ---------

@@ -17,8 +17,9 @@ proc kit_libs {corner flavours} {
   set tag [string toupper $corner]
   set files {}
   foreach vt $flavours {
+    # The FF corner ships a second, later SIMPLE RVT file; the first release is the one the platform uses.
     foreach group {SIMPLE INVBUF AO OA} {
-      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib.gz]
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*.lib.gz]] 0]
     }
     lappend files {*}[glob $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_*.lib]
   }

@@ -21,6 +21,9 @@ floorplan_inputs := $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(
 pdn_inputs := $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
 global_place_inputs := $(FLOW_BUILD)/pdn.odb flow/global_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 place_inputs := $(FLOW_BUILD)/global_place.odb flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+cts_inputs := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+route_inputs := $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+finish_inputs := $(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_SETTINGS)
 
 $(FLOW_BUILD)/%.md5: FORCE
 	@mkdir -p $(FLOW_LOGS)
@@ -31,6 +34,9 @@ $(FLOW_BUILD)/floorplan.md5: $(FLOW_BUILD)/synth.v
 $(FLOW_BUILD)/pdn.md5: $(FLOW_BUILD)/floorplan.odb
 $(FLOW_BUILD)/global_place.md5: $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/place.md5: $(FLOW_BUILD)/global_place.odb
+$(FLOW_BUILD)/cts.md5: $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/route.md5: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/finish.md5: $(FLOW_BUILD)/route.odb
 
 # Runs one stage with its log and wall time; on failure the log's tail is shown.
 define flow_run
@@ -55,6 +61,17 @@ $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.md5
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.md5
 	$(call flow_run,place,openroad -no_init -exit flow/place.tcl)
 
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.md5
+	$(call flow_run,cts,openroad -no_init -exit flow/cts.tcl)
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.md5
+	$(call flow_run,route,openroad -no_init -exit flow/route.tcl)
+
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.md5
+	$(call flow_run,finish,openroad -no_init -exit flow/finish.tcl)
+
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
+
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb
 
 # the picture for the README, in 16 colours to stay small (ImageMagick, outside CI)
@@ -66,6 +83,9 @@ floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
 global_place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+route: $(FLOW_BUILD)/route.odb
+finish: $(FLOW_BUILD)/final.odb
 picture: doc/$(FLOW_DESIGN)_place.png
 
 # floorplan and scan targets of the placed design, and the same check seen to fail on a damaged copy
@@ -78,4 +98,24 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 
 FORCE:
-.PHONY: FORCE synth floorplan pdn global_place place picture check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan pdn global_place place cts route finish picture check-floorplan check-floorplan-bad
+# Hand-off views of the final design: a session for each corner's Liberty model and SPEF, then one for each mode's
+# constraints on the typical SPEF, the func one with the abstract and the netlist.
+FLOW_VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := ss tt ff
+VIEW_TYPICAL := tt
+VIEW_MODES := func shift
+views_inputs := $(FLOW_BUILD)/final.odb flow/views.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+
+$(FLOW_BUILD)/views.md5: $(FLOW_BUILD)/final.odb
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.lib: $(FLOW_BUILD)/views.md5
+	$(call flow_run,views_$*,env CORNER=$* openroad -no_init -exit flow/views.tcl)
+
+$(FLOW_VIEWS)/$(FLOW_DESIGN)_%.sdc: $(FLOW_BUILD)/views.md5 $(FLOW_VIEWS)/$(FLOW_DESIGN)_$(VIEW_TYPICAL).lib
+	$(call flow_run,views_$*,env MODE=$* openroad -no_init -exit flow/views.tcl)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/$(FLOW_DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(FLOW_VIEWS)/$(FLOW_DESIGN)_$(mode).sdc)
+
+.PHONY: views

@@ -62,12 +62,36 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops swapped"
 
 # Splits the flops into groups of equal size by x, and orders each group down its west half and up its east
-# half, so that every chain starts and ends at the north edge where its pins are.
+# half, so that every chain starts and ends at the north edge where its pins are. Within a half the flops of one
+# clock net follow each other, in the order of their nets' centres. Neighbours in a chain then share a clock
+# branch, and only the steps between nets can miss hold in shift.
+proc order_half {points direction} {
+  set nets {}
+  foreach point $points {
+    dict lappend nets [lindex $point 3] $point
+  }
+  set centres {}
+  dict for {net members} $nets {
+    set sum 0
+    foreach point $members {
+      incr sum [lindex $point 1]
+    }
+    lappend centres [list $net [expr {$sum / [llength $members]}]]
+  }
+  set order {}
+  foreach centre [lsort -integer -$direction -index 1 $centres] {
+    foreach point [lsort -integer -$direction -index 1 [dict get $nets [lindex $centre 0]]] {
+      lappend order [lindex $point 2]
+    }
+  }
+  return $order
+}
+
 proc order_chains {insts count} {
   set points {}
   foreach inst $insts {
     lassign [$inst getLocation] x y
-    lappend points [list $x $y $inst]
+    lappend points [list $x $y $inst [[[$inst findITerm CLK] getNet] getName]]
   }
   set points [lsort -integer -index 0 $points]
   set total [llength $points]
@@ -75,13 +99,9 @@ proc order_chains {insts count} {
   for {set chain 0} {$chain < $count} {incr chain} {
     set group [lrange $points [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     set half [expr {[llength $group] / 2}]
-    set down [lsort -integer -decreasing -index 1 [lrange $group 0 [expr {$half - 1}]]]
-    set up [lsort -integer -increasing -index 1 [lrange $group $half end]]
-    set order {}
-    foreach point [concat $down $up] {
-      lappend order [lindex $point 2]
-    }
-    lappend chains $order
+    set down [order_half [lrange $group 0 [expr {$half - 1}]] decreasing]
+    set up [order_half [lrange $group $half end] increasing]
+    lappend chains [concat $down $up]
   }
   return $chains
 }

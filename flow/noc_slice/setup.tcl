@@ -73,3 +73,12 @@ set tap_distance 25
 set place_density 0.55
 set max_route_layer M7
 set min_route_layer M2
+
+# clock tree checks: clock pin slew at the typical corner, and the spread of the port registers' clock arrivals
+# around their mean in percent of the period
+set typical_corner tt
+set clock_slew_limit 60
+set port_clock_spread_percent 5
+
+# cells: SLVT share of the standard cells in percent
+set slvt_limit 28

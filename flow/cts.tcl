@@ -1,0 +1,197 @@
+source flow/common.tcl
+source flow/noc_slice/setup.tcl
+set_thread_count $threads
+file mkdir $build_dir/reports
+set start [clock seconds]
+
+set fast_corner ff
+read_kit [list $slow_corner $fast_corner] $flavours $macros
+read_db $build_dir/place.odb
+read_constraints $sdc_func
+check_constraints
+set_kit_rc
+# The kit estimates clock wires at 51 ohm/um, near M2's; the tree is routed on M4 and up, and M5 has 19.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# Loads one mode's constraints afresh on the built tree: a second read_sdc would keep the other mode's exceptions.
+proc load_mode {sdc} {
+  global dont_use
+  sta::clear_sta
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+  set_dont_use $dont_use
+  estimate_parasitics -placement
+}
+
+set cells_placed [llength [$block getInsts]]
+
+# The tree builder puts macros on a tree of their own, which clocks the SRAMs far from their registers. Their
+# clock pins are taken off the clock for the build and put on a register leaf beside them afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach name {rclk wclk} {
+      set iterm [$inst findITerm $name]
+      lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# Low-Vt tree buffers keep the insertion delay short, and with it the derated part of every path.
+set clock_buffer BUFx12f_ASAP7_75t_L
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+
+# Each SRAM clock pin goes onto the leaf within reach whose clock arrives closest to the mean arrival at the
+# registers that feed the SRAM, at the slow corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack -max
+set reach [expr {30 * [$block getDefUnits]}]
+proc slow_arrival {pin} {
+  global slow_corner
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
+    return [sta::time_sta_ui [dict get $corners $slow_corner]]
+  }
+  return ""
+}
+# The register behind an input pin, through repair buffers and inverters: its clock pin, or empty.
+proc feeding_register {iterm} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm CLK] ne "NULL"} {
+      return "[string map {\\ {}} [$driver getName]]/CLK"
+    }
+    set inputs {}
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal]} {
+        lappend inputs $other
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set iterm [lindex $inputs 0]
+  }
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[string match clknet_leaf_* [$net getName]]} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] leaf_x leaf_y
+        set pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction == output"]
+        lappend leaves [list $net [$net getName] $leaf_x $leaf_y [slow_arrival $pin]]
+      }
+    }
+  }
+}
+foreach pin $sram_clock_pins {
+  lassign $pin iterm clock_net
+  set sum 0.0
+  set count 0
+  foreach input [[$iterm getInst] getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+    set register [feeding_register $input]
+    if {$register ne ""} {
+      set arrival [slow_arrival [get_pins $register]]
+      if {$arrival ne ""} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    error "no register feeds [[$iterm getInst] getName]"
+  }
+  set target [expr {$sum / $count}]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set nearest ""
+  foreach leaf $leaves {
+    lassign $leaf net name leaf_x leaf_y arrival
+    if {![string match "*_$clock_net" $name] || $arrival eq ""} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $net
+      set nearest_distance $distance
+    }
+    if {$distance > $reach} continue
+    set offset [expr {abs($arrival - $target)}]
+    if {$best eq "" || $offset < $best_offset} {
+      set best $net
+      set best_offset $offset
+    }
+  }
+  if {$best eq ""} {
+    set best $nearest
+    set best_offset 0.0
+  }
+  puts [format "%s/%s on %s, %.1f ps from its registers' %.1f ps" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] $best_offset $target]
+  $iterm connect $best
+}
+set cells_tree [llength [$block getInsts]]
+write_stage cts_tree
+
+# Port budgets follow the tree from here on: the SDC sets them against the registers' mean arrival.
+set ::clock_tree_built 1
+load_mode $sdc_func
+tee -file $build_dir/reports/cts_tree.txt {source flow/clock_report.tcl}
+
+repair_timing -setup -verbose
+set cells_setup [llength [$block getInsts]]
+write_stage cts_setup
+
+# Repair skips a net under case analysis, so scan_en is freed for hold repair and the scan paths get it too. It
+# stays held for setup repair, where its noc_clk budget would reach the apb_clk clock gates as a false crossing.
+# The shift mode's own paths (the reset pins through test_mode) are left to a session of their own, because
+# OpenSTA cannot drop the port delays that the func constraints set against the built tree.
+unset_case_analysis [get_ports scan_en]
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin -verbose
+set cells_hold [llength [$block getInsts]]
+set_case_analysis 0 [get_ports scan_en]
+
+# legal placement
+detailed_placement
+check_placement -verbose
+write_stage cts
+set cts_seconds [expr {[clock seconds] - $start}]
+
+# reports
+estimate_parasitics -placement
+tee -file $build_dir/reports/cts_clock.txt {source flow/clock_report.tcl}
+tee -file $build_dir/reports/cts_checks.txt [list report_checks -path_delay max -scenes $slow_corner \
+  -group_path_count 10 -fields {fanout cap slew} -digits 1]
+tee -append -file $build_dir/reports/cts_checks.txt [list report_checks -path_delay min -scenes $fast_corner \
+  -group_path_count 10 -digits 1]
+set report [open $build_dir/reports/cts_summary.txt w]
+puts $report "| figure | value |"
+puts $report "|---|---|"
+puts $report [format "| setup WNS at %s (ps) | %.1f |" $slow_corner [sta::worst_slack -scene $slow_corner -max]]
+puts $report [format "| setup TNS at %s (ps) | %.1f |" $slow_corner [sta::total_negative_slack -scene $slow_corner -max]]
+puts $report [format "| worst hold at %s (ps) | %.1f |" $fast_corner [sta::worst_slack -scene $fast_corner -min]]
+puts $report [format "| setup failures | %d of %d |" [sta::endpoint_violation_count max] [sta::endpoint_count]]
+puts $report [format "| hold failures | %d |" [sta::endpoint_violation_count min]]
+puts $report [format "| tree buffers | %d |" [expr {$cells_tree - $cells_placed}]]
+puts $report [format "| setup repair cells | %d |" [expr {$cells_setup - $cells_tree}]]
+puts $report [format "| hold repair cells | %d |" [expr {$cells_hold - $cells_setup}]]
+puts $report [format "| slew, capacitance violations | %d, %d |" [sta::max_slew_violation_count] \
+  [sta::max_capacitance_violation_count]]
+puts $report [format "| run time (min) | %d |" [expr {$cts_seconds / 60}]]
+close $report
+puts [exec cat $build_dir/reports/cts_summary.txt]

@@ -1,0 +1,69 @@
+source flow/common.tcl
+source flow/noc_slice/setup.tcl
+set_thread_count $threads
+file mkdir $build_dir/reports
+
+read_kit $slow_corner $flavours $macros
+read_db $build_dir/route.odb
+set block [ord::get_db_block]
+
+# fill every gap, taps stay
+# Each threshold flavour has its own implant, so the fillers of every flavour in use are offered.
+set fillers {}
+foreach vt $flavours {
+  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
+check_placement -verbose
+
+# supplies of the cells added since the grid
+global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr floating
+    }
+  }
+}
+if {$floating > 0} {
+  error "$floating supply pins are on no net"
+}
+
+write_stage final
+write_def $build_dir/final.def
+
+# netlist without fill and taps
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} && [$master getName] ni $physical} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog -remove_cells $physical $build_dir/final.v
+
+# The technology file lists the LEFs by absolute path: relative ones count from the DEF's folder, and a GDS
+# streamed from elsewhere then loses its vias with only a warning.
+set template [open $platform_dir/KLayout/asap7.lyt]
+set technology [read $template]
+close $template
+set lef_entries ""
+foreach file [kit_lefs $flavours $macros] {
+  append lef_entries "<lef-files>[file normalize $file]</lef-files>"
+}
+regsub {<lef-files>.*</lef-files>} $technology $lef_entries technology
+set output [open $build_dir/final.lyt w]
+puts -nonewline $output $technology
+close $output
+
+# GDS from the DEF, with the cells' own layouts. The SRAM model has no layout and stays an empty cell.
+set cell_gds {}
+foreach vt $flavours {
+  lappend cell_gds [file normalize $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds]
+}
+set ::env(GDS_ALLOW_EMPTY) {fakeregfile_128x64}
+exec klayout -zz -rd design_name=$design -rd in_def=[file normalize $build_dir/final.def] \
+  -rd in_files=[join $cell_gds] -rd seal_file= -rd out_file=[file normalize $build_dir/final.gds] \
+  -rd tech_file=[file normalize $build_dir/final.lyt] -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
