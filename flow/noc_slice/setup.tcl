@@ -16,13 +16,13 @@ set sdc_shift constraints/noc_slice_shift.sdc
 set clock_period 943
 
 # synthesis
-# The reset synchronizers are kept apart until mapping, or Yosys merges the copies in front of each unit into one.
-set synth_units {noc_port noc_reorder noc_switch noc_egress noc_regs noc_apb_bridge noc_reset_sync}
+# The synchronizers are kept apart until mapping, or Yosys merges the copies in front of each unit and port into one.
+set synth_units {noc_port noc_reorder noc_switch noc_egress noc_regs noc_apb_bridge noc_reset_sync noc_sync}
 set gate_min_flops 4
 
 # floorplan: core of four port rows, north to south, with a margin for the pins
-set core_width 225.6
-set core_height 248.2
+set core_width 243.0
+set core_height 267.3
 set core_margin 1.35
 set rows 4
 
@@ -54,7 +54,7 @@ set north_groups {
   {{apb_p*} 0.56 0.95}
 }
 
-# The outline is sized for 44% at the first full synthesis; the final revision must start at 48% or less in it.
+# The outline is sized for 44% at placement with the scan flops in; the final revision must start at 48% or less in it.
 set utilization_limit 48.0
 
 # scan: 16 chains on noc_clk and one on apb_clk
