@@ -1,9 +1,7 @@
 module noc_egress
   import noc_pkg::*;
 #(
-  /* verilator lint_off UNUSEDPARAM */
   parameter int CHANNEL = 0
-  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                clk,
   input  logic                rst_n,
@@ -12,12 +10,12 @@ module noc_egress
   input  logic [3:0]          qos_mid,
   input  logic [7:0]          age_limit,
   input  logic [3:0]          group_limit,
-  input  logic                hdr_valid,
-  output logic                hdr_ready,
-  input  header_flit_t        hdr_flit,
-  input  logic                data_valid,
-  output logic                data_ready,
-  input  data_flit_t          data_flit,
+  input  logic [2:0]          hdr_valid,
+  output logic [2:0]          hdr_ready,
+  input  header_flit_t [2:0]  hdr_flit,
+  input  logic [2:0]          data_valid,
+  output logic [2:0]          data_ready,
+  input  data_flit_t [2:0]    data_flit,
   output logic [3:0]          rdata_valid,
   input  logic [3:0]          rdata_ready,
   output rdata_flit_t [3:0]   rdata_flit,
@@ -61,6 +59,15 @@ module noc_egress
   localparam int SLOT_W = $clog2(WSLOTS);
   localparam int BEATS = 1 << BEAT_W;
 
+  // request lanes: 0 = the outer row's port, 1 = the own row's port, 2 = the cross link from the other half
+  localparam int OUTER = CHANNEL == 0 ? 0 : 3;
+  localparam int OWN = CHANNEL + 1;
+  localparam logic [3:0] OTHER_HALF = CHANNEL == 0 ? 4'b1100 : 4'b0011;
+
+  function automatic int lane_of(int port);
+    return port == OUTER ? 0 : port == OWN ? 1 : 2;
+  endfunction
+
   // beats between the read decision and the W skid, and response lane depth
   localparam int BEAT_CREDITS = 4;
   localparam int LANE_DEPTH = 4;
@@ -98,24 +105,40 @@ module noc_egress
     logic [1:0]       resp;
   } write_response_t;
 
-  // Every header and data flit holds a reserved place, so both inputs are
-  // drained unconditionally and their ready stays high after reset. The header
-  // is registered here because it arrives from the merge in the switch.
-  logic         header_valid;
-  header_flit_t header;
+  // settings, copied every cycle from the registers across the die
+  logic [3:0] qos_high_local;
+  logic [3:0] qos_mid_local;
+  logic [7:0] age_limit_local;
+  logic [7:0] age_limit_early;
+  logic [3:0] group_limit_local;
 
-  noc_pipe #(
-    .WIDTH(HEADER_W)
-  ) header_input (
-    .clk,
-    .rst_n,
-    .in_valid(hdr_valid),
-    .in_ready(hdr_ready),
-    .in_data(hdr_flit),
-    .out_valid(header_valid),
-    .out_ready(1'b1),
-    .out_data(header)
-  );
+  always_ff @(posedge clk) begin
+    qos_high_local <= qos_high;
+    qos_mid_local <= qos_mid;
+    age_limit_local <= age_limit;
+    age_limit_early <= age_limit == '0 ? '0 : age_limit - 8'd1;
+    group_limit_local <= group_limit;
+  end
+
+  // Every header holds a reserved place, so each header lane is drained unconditionally and its ready stays
+  // high after reset. The lanes arrive over long wires and are registered first.
+  logic [2:0]         header_valid;
+  header_flit_t [2:0] header;
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_header_lane
+    noc_pipe #(
+      .WIDTH(HEADER_W)
+    ) header_input (
+      .clk,
+      .rst_n,
+      .in_valid(hdr_valid[lane]),
+      .in_ready(hdr_ready[lane]),
+      .in_data(hdr_flit[lane]),
+      .out_valid(header_valid[lane]),
+      .out_ready(1'b1),
+      .out_data(header[lane])
+    );
+  end
 
   // queue entry {write, port, k}
   logic [ENTRIES-1:0] occupied;
@@ -126,8 +149,8 @@ module noc_egress
   logic [ENTRIES-1:0] aged;
   logic [ENTRIES-1:0] high;
   logic [ENTRIES-1:0] mid;
-  logic [2:0]         header_pair;
-  logic               header_second;
+  logic [2:0]         header_pair [3];
+  logic [2:0]         header_second;
 
   logic [7:0]         entry_age [ENTRIES];
   logic [TAG_W-1:0]   entry_tag [ENTRIES];
@@ -137,12 +160,16 @@ module noc_egress
   logic [MLEN_W-1:0]  entry_len [ENTRIES];
   logic [QOS_W-1:0]   entry_qos [ENTRIES];
 
-  assign header_pair = {header.write, header.port};
-  assign header_second = occupied[{header_pair, 1'b0}];
-
+  // The lanes serve different ports, so their entries never coincide and all three can enter in one cycle.
   always_comb begin
     enter = '0;
-    enter[{header_pair, header_second}] = header_valid;
+    for (int lane = 0; lane < 3; lane++) begin
+      header_pair[lane] = {header[lane].write, header[lane].port};
+      header_second[lane] = occupied[{header_pair[lane], 1'b0}];
+      if (header_valid[lane]) begin
+        enter[{header_pair[lane], header_second[lane]}] = 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -155,18 +182,27 @@ module noc_egress
     end
   end
 
-  // class of the incoming header
-  logic header_high;
-  logic header_mid;
+  // class of the incoming headers
+  logic [2:0] header_high;
+  logic [2:0] header_mid;
 
-  assign header_high = header.qos >= qos_high;
-  assign header_mid = header.qos < qos_high && header.qos >= qos_mid;
+  always_comb begin
+    for (int lane = 0; lane < 3; lane++) begin
+      header_high[lane] = header[lane].qos >= qos_high_local;
+      header_mid[lane] = header[lane].qos < qos_high_local && header[lane].qos >= qos_mid_local;
+    end
+  end
 
-  // age and class, refreshed every cycle so register writes take effect
+  // Age and class are refreshed every cycle so register writes take effect. A counting entry is compared with
+  // the limit less one, which keeps the increment off the compare.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    localparam int LANE = lane_of((i / 2) % PORTS);
+
+    logic       age_counts;
     logic [7:0] age_step;
 
-    assign age_step = queued[i] && entry_age[i] != 8'hff ? entry_age[i] + 8'd1 : entry_age[i];
+    assign age_counts = queued[i] && entry_age[i] != 8'hff;
+    assign age_step = age_counts ? entry_age[i] + 8'd1 : entry_age[i];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -176,25 +212,25 @@ module noc_egress
         mid[i] <= 1'b0;
       end else if (enter[i]) begin
         entry_age[i] <= '0;
-        aged[i] <= age_limit == '0;
-        high[i] <= header_high;
-        mid[i] <= header_mid;
+        aged[i] <= age_limit_local == '0;
+        high[i] <= header_high[LANE];
+        mid[i] <= header_mid[LANE];
       end else begin
         entry_age[i] <= age_step;
-        aged[i] <= age_step >= age_limit;
-        high[i] <= entry_qos[i] >= qos_high;
-        mid[i] <= entry_qos[i] < qos_high && entry_qos[i] >= qos_mid;
+        aged[i] <= age_counts ? entry_age[i] >= age_limit_early : entry_age[i] >= age_limit_local;
+        high[i] <= entry_qos[i] >= qos_high_local;
+        mid[i] <= entry_qos[i] < qos_high_local && entry_qos[i] >= qos_mid_local;
       end
     end
 
     always_ff @(posedge clk) begin
       if (enter[i]) begin
-        entry_tag[i] <= header.tag;
-        entry_wslot[i] <= header.wslot;
-        entry_line[i] <= header.line;
-        entry_beat[i] <= header.beat;
-        entry_len[i] <= header.len;
-        entry_qos[i] <= header.qos;
+        entry_tag[i] <= header[LANE].tag;
+        entry_wslot[i] <= header[LANE].wslot;
+        entry_line[i] <= header[LANE].line;
+        entry_beat[i] <= header[LANE].beat;
+        entry_len[i] <= header[LANE].len;
+        entry_qos[i] <= header[LANE].qos;
       end
     end
   end
@@ -208,7 +244,7 @@ module noc_egress
   ) arbiter (
     .clk,
     .rst_n,
-    .group_limit,
+    .group_limit(group_limit_local),
     .write({{HALF{1'b1}}, {HALF{1'b0}}}),
     .enter,
     .waiting(queued),
@@ -362,10 +398,14 @@ module noc_egress
   assign aw_qos = aw_out.qos;
 
   // W order, one entry per AW in AW order
+  // A skid between the queue and the head register keeps the queue's pop off the W sequencer's decision.
   logic         order_ready;
   logic         order_valid;
   logic         order_taken;
   write_order_t order_next;
+  logic         order_skid_valid;
+  logic         order_skid_ready;
+  write_order_t order_skid;
   logic         head_valid;
   logic         head_done;
   write_order_t head;
@@ -384,36 +424,94 @@ module noc_egress
     .out_data(order_next)
   );
 
-  noc_pipe #(
+  noc_skid #(
     .WIDTH($bits(write_order_t))
-  ) write_head (
+  ) write_order_skid (
     .clk,
     .rst_n,
     .in_valid(order_valid),
     .in_ready(order_taken),
     .in_data(order_next),
+    .out_valid(order_skid_valid),
+    .out_ready(order_skid_ready),
+    .out_data(order_skid)
+  );
+
+  noc_pipe #(
+    .WIDTH($bits(write_order_t))
+  ) write_head (
+    .clk,
+    .rst_n,
+    .in_valid(order_skid_valid),
+    .in_ready(order_skid_ready),
+    .in_data(order_skid),
     .out_valid(head_valid),
     .out_ready(head_done),
     .out_data(head)
   );
 
-  // write data input, registered for the same reason as the header
+  // write data lanes, registered behind their skids
+  logic [2:0]       data_skid_valid;
+  logic [2:0]       data_skid_ready;
+  data_flit_t [2:0] data_skid;
+  logic [2:0]       data_lane_valid;
+  logic [2:0]       data_lane_ready;
+  data_flit_t [2:0] data_lane;
+
+  for (genvar lane = 0; lane < 3; lane++) begin : g_data_lane
+    noc_skid #(
+      .WIDTH(DATA_FLIT_W)
+    ) data_skid_buffer (
+      .clk,
+      .rst_n,
+      .in_valid(data_valid[lane]),
+      .in_ready(data_ready[lane]),
+      .in_data(data_flit[lane]),
+      .out_valid(data_skid_valid[lane]),
+      .out_ready(data_skid_ready[lane]),
+      .out_data(data_skid[lane])
+    );
+
+    noc_pipe #(
+      .WIDTH(DATA_FLIT_W)
+    ) data_input (
+      .clk,
+      .rst_n,
+      .in_valid(data_skid_valid[lane]),
+      .in_ready(data_skid_ready[lane]),
+      .in_data(data_skid[lane]),
+      .out_valid(data_lane_valid[lane]),
+      .out_ready(data_lane_ready[lane]),
+      .out_data(data_lane[lane])
+    );
+  end
+
+  // merge of the data lanes, round robin over the four source ports
+  logic [PORTS-1:0]  data_request;
+  logic [PORTS-1:0]  data_grant;
   logic              data_in_valid;
   data_flit_t        data_in;
   logic [SLOT_W-1:0] data_slot;
 
-  noc_pipe #(
-    .WIDTH(DATA_FLIT_W)
-  ) data_input (
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      data_request[p] = data_lane_valid[lane_of(p)] && (lane_of(p) != 2 || data_lane[2].port == 2'(p));
+    end
+  end
+
+  noc_rr_arbiter #(
+    .N(PORTS)
+  ) data_arbiter (
     .clk,
     .rst_n,
-    .in_valid(data_valid),
-    .in_ready(data_ready),
-    .in_data(data_flit),
-    .out_valid(data_in_valid),
-    .out_ready(1'b1),
-    .out_data(data_in)
+    .request(data_request),
+    .advance(1'b1),
+    .grant(data_grant)
   );
+
+  assign data_in_valid = |data_request;
+  assign data_in = data_grant[OUTER] ? data_lane[0] : data_grant[OWN] ? data_lane[1] : data_lane[2];
+  assign data_lane_ready = {|(data_grant & OTHER_HALF), data_grant[OWN], data_grant[OUTER]};
 
   assign data_slot = {data_in.port, data_in.wslot};
 
@@ -421,6 +519,8 @@ module noc_egress
   logic [SLOT_W+BEAT_W-1:0] sram_write_addr;
   logic [DATA_W-1:0]        sram_write_data;
   logic [STRB_W-1:0]        sram_write_strb;
+  logic [SLOT_W-1:0]        write_slot;
+  logic [BEAT_W-1:0]        write_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -437,6 +537,8 @@ module noc_egress
       sram_write_strb <= data_in.strb;
     end
   end
+
+  assign {write_slot, write_beat} = sram_write_addr;
 
   // W sequencer
   logic [BEATS-1:0]         arrived [WSLOTS];
@@ -467,8 +569,8 @@ module noc_egress
               && (beats_in_flight != 3'(BEAT_CREDITS) || beat_taken);
   assign head_done = issue && head_last;
 
-  // The arrived bit is set as the write is launched. The read address register adds a
-  // cycle after the decision, so a read always falls after the write of its beat.
+  // The arrived bit is set from the write registers on the edge that writes the beat, which keeps the data merge
+  // off its decode. A read of the beat is issued a cycle later at the earliest, so it falls after the write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int s = 0; s < WSLOTS; s++) begin
@@ -477,7 +579,7 @@ module noc_egress
     end else begin
       for (int s = 0; s < WSLOTS; s++) begin
         for (int b = 0; b < BEATS; b++) begin
-          if (data_in_valid && data_slot == SLOT_W'(s) && data_in.beat == BEAT_W'(b)) begin
+          if (sram_write_enable && write_slot == SLOT_W'(s) && write_beat == BEAT_W'(b)) begin
             arrived[s][b] <= 1'b1;
           end else if (head_done && read_slot == SLOT_W'(s)) begin
             arrived[s][b] <= 1'b0;
@@ -795,11 +897,11 @@ module noc_egress
     if (!rst_n) begin
       idle <= 1'b1;
     end else begin
-      idle <= !(header_valid || |occupied
+      idle <= !(|header_valid || |occupied
              || ar_pick_valid || !ar_skid_ready || ar_valid
              || aw_pick_valid || !aw_skid_ready || aw_valid
-             || order_valid || head_valid
-             || data_in_valid || sram_write_enable || any_arrived
+             || order_skid_valid || head_valid
+             || |data_lane_valid || data_ready != '1 || sram_write_enable || any_arrived
              || beats_in_flight != '0 || !w_skid_ready || w_valid
              || !r_ready || r_head_valid || |r_fifo_valid || |rdata_valid
              || !b_ready || b_head_valid || |b_fifo_valid || |bresp_valid);
@@ -809,11 +911,26 @@ module noc_egress
   // credit checks
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!header_valid || !occupied[{header_pair, 1'b0}] || !occupied[{header_pair, 1'b1}]);
+      for (int lane = 0; lane < 3; lane++) begin
+        assert (!header_valid[lane] || !occupied[{header_pair[lane], 1'b0}]
+                || !occupied[{header_pair[lane], 1'b1}]);
+      end
       assert (!aw_handoff || order_ready);
       assert (!beat_valid || !(beat_fifo_valid || !w_skid_ready) || beat_fifo_ready);
-      assert (!data_in_valid || !arrived[data_slot][data_in.beat]);
-      assert (!data_in_valid || !head_done || data_slot != read_slot);
+      assert (!sram_write_enable || !arrived[write_slot][write_beat]);
+      assert (!sram_write_enable || !head_done || write_slot != read_slot);
+    end
+  end
+
+  // Each lane carries the ports it is wired for, or its flits would land in another port's entries.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int lane = 0; lane < 3; lane++) begin
+        for (int p = 0; p < PORTS; p++) begin
+          assert (!(header_valid[lane] && header[lane].port == 2'(p)) || lane_of(p) == lane);
+          assert (!(data_lane_valid[lane] && data_lane[lane].port == 2'(p)) || lane_of(p) == lane);
+        end
+      end
     end
   end
 

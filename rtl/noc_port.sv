@@ -179,9 +179,10 @@ module noc_port
   logic [1:0]        take;
   logic [1:0]        hold_valid;
 
-  always_comb begin
+  // GRANULE copied here as a channel mask, safe a cycle late because it changes only while the slice is idle
+  always_ff @(posedge clk) begin
     for (int j = 0; j < LINE_W; j++) begin
-      hash_mask[j] = j + 6 >= int'(granule);
+      hash_mask[j] <= j + 6 >= int'(granule);
     end
   end
 
@@ -298,6 +299,7 @@ module noc_port
   logic [TAG_W-1:0]   follow_tag [2];
   request_t           hold [2];
   logic [ENTRIES-1:0] hold_conflict [2];
+  logic [1:0]         conflict_pending;
   logic [1:0]         load;
   logic [1:0]         follows_hold;
   logic [1:0]         follows_split;
@@ -322,6 +324,7 @@ module noc_port
       for (int d = 0; d < 2; d++) begin
         conflict[d] <= '0;
         hold_conflict[d] <= '0;
+        conflict_pending[d] <= 1'b0;
       end
     end else begin
       for (int d = 0; d < 2; d++) begin
@@ -329,10 +332,12 @@ module noc_port
           request_valid[d] <= hold_valid[d] || burst_valid[d];
           hold_valid[d] <= 1'b0;
           conflict[d] <= (hold_valid[d] ? hold_conflict[d] : hit[d]) & ~done[d];
+          conflict_pending[d] <= ((hold_valid[d] ? hold_conflict[d] : hit[d]) & ~done[d]) != '0;
           follow[d] <= go[d] && (hold_valid[d] ? follows_hold[d] : follows_split[d]);
         end else begin
           hold_valid[d] <= hold_valid[d] || burst_valid[d];
           conflict[d] <= conflict[d] & ~done[d];
+          conflict_pending[d] <= (conflict[d] & ~done[d]) != '0;
           if (done_valid[d] && done_tag[d] == follow_tag[d]) begin
             follow[d] <= 1'b0;
           end
@@ -397,8 +402,9 @@ module noc_port
 
   // resource check
   // Whether the head sub-request holds its credits and waits for no earlier one is registered per lane, so only
-  // the reorder unit's offer and the same-line conflicts are left in front of the lane choice. The next value is
-  // found for both outcomes of this cycle's choice and picked by it at the end.
+  // the reorder unit's offer and a flag of pending same-line conflicts, kept in a flop beside the conflict vector,
+  // are left in front of the lane choice. The next value is found for both outcomes of this cycle's choice and
+  // picked by it at the end.
   logic [1:0]         entering_valid;
   logic [1:0]         entering_channel;
   logic [1:0]         entering_follows;
@@ -418,7 +424,7 @@ module noc_port
       entering_channel[d] = hold_valid[d] ? hold[d].channel : split[d].channel;
       entering_follows[d] = hold_valid[d] ? follows_hold[d] : follows_split[d];
       waiting_clear[d] = !(follow[d] && !(done_valid[d] && done_tag[d] == follow_tag[d]));
-      conflict_any[d] = conflict[d] != '0;
+      conflict_any[d] = conflict_pending[d];
     end
     for (int c = 0; c < 2; c++) begin
       read_left[c] = read_credits[c] + COUNT_W'(credit[c].read_entry_free);
@@ -608,6 +614,8 @@ module noc_port
       assert (!hold_valid[WRITE] || request_valid[WRITE]);
       assert (!go[READ] || !entry_valid[READ][rd_alloc_slot]);
       assert (!go[WRITE] || !entry_valid[WRITE][wr_alloc_tag]);
+      assert (conflict_pending[READ] == (conflict[READ] != '0));
+      assert (conflict_pending[WRITE] == (conflict[WRITE] != '0));
       for (int c = 0; c < 2; c++) begin
         assert ((eligible[READ][c] && !conflict_any[READ]) ==
                 (request_valid[READ] && request[READ].channel == c[0] && read_credits[c] != '0 && !blocked[READ]));

@@ -22,9 +22,17 @@ module noc_qos_arbiter #(
   endfunction
 
   logic [PAIRS-1:0] lower_first;
+  logic             read_granted;
+  logic             write_granted;
+  logic             previous_turn;
+  logic [3:0]       previous_run;
+  logic             limit_after_read;
+  logic             limit_after_write;
+  logic             limit_idle;
   logic             write_turn;
   logic [3:0]       run_length;
-  logic             under_limit;
+  logic             favour_read;
+  logic             favour_write;
   logic [1:0]       rank [N];
   logic [N-1:0]     prefer;
   logic [N-1:0]     ahead [N];
@@ -32,7 +40,6 @@ module noc_qos_arbiter #(
   logic [N-1:0]     write_ahead;
   logic             granted;
   logic             grant_write;
-  logic             switch_turn;
 
   // age matrix, one bit per pair of entries
   always_ff @(posedge clk) begin
@@ -63,7 +70,7 @@ module noc_qos_arbiter #(
       end else begin
         rank[i] = 2'd0;
       end
-      prefer[i] = !aged[i] && under_limit && write[i] == write_turn;
+      prefer[i] = !aged[i] && (write[i] ? favour_write : favour_read);
     end
   end
 
@@ -96,27 +103,44 @@ module noc_qos_arbiter #(
     end
   end
 
-  // direction run, with the limit check registered to keep it off the grant path
+  // direction run
+  // The outcome of each cycle's grant is registered and folded into the run one cycle later, with the limit
+  // check for every outcome prepared a cycle ahead. This keeps the run counter off the grant path.
   assign granted = |(waiting & ~write) && read_open || |(waiting & write) && write_open;
   assign grant_write = |(grant & write);
-  assign switch_turn = grant_write != write_turn;
+
+  always_comb begin
+    write_turn = previous_turn;
+    run_length = previous_run;
+    if (read_granted || write_granted) begin
+      write_turn = write_granted;
+      if (write_granted != previous_turn) begin
+        run_length = 4'd1;
+      end else if (previous_run != 4'hf) begin
+        run_length = previous_run + 4'd1;
+      end
+    end
+    favour_read = read_granted ? limit_after_read : !write_granted && limit_idle && !previous_turn;
+    favour_write = write_granted ? limit_after_write : !read_granted && limit_idle && previous_turn;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_turn <= 1'b0;
-      run_length <= '0;
-      under_limit <= 1'b0;
-    end else if (granted) begin
-      write_turn <= grant_write;
-      if (switch_turn) begin
-        run_length <= 4'd1;
-        under_limit <= group_limit > 4'd1;
-      end else begin
-        run_length <= run_length == 4'hf ? run_length : run_length + 4'd1;
-        under_limit <= run_length != 4'hf && run_length + 4'd1 < group_limit;
-      end
+      read_granted <= 1'b0;
+      write_granted <= 1'b0;
+      previous_turn <= 1'b0;
+      previous_run <= '0;
+      limit_after_read <= 1'b0;
+      limit_after_write <= 1'b0;
+      limit_idle <= 1'b0;
     end else begin
-      under_limit <= run_length < group_limit;
+      read_granted <= granted && !grant_write;
+      write_granted <= granted && grant_write;
+      previous_turn <= write_turn;
+      previous_run <= run_length;
+      limit_after_read <= write_turn ? group_limit > 4'd1 : run_length != 4'hf && run_length + 4'd1 < group_limit;
+      limit_after_write <= write_turn ? run_length != 4'hf && run_length + 4'd1 < group_limit : group_limit > 4'd1;
+      limit_idle <= run_length < group_limit;
     end
   end
 

@@ -166,6 +166,11 @@ module noc_reorder #(
   end
 
   // response lane inputs
+  // Each lane is registered after its skid, since the beats come over long wires from the egresses and the slot
+  // lookups below fill a cycle of their own.
+  rdata_flit_t [1:0] lane_skid_flit;
+  logic [1:0]        lane_skid_valid;
+  logic [1:0]        lane_skid_ready;
   rdata_flit_t [1:0] lane_flit;
   logic [1:0]        lane_valid;
   logic [1:0]        lane_grant;
@@ -180,6 +185,19 @@ module noc_reorder #(
       .in_valid  (rdata_valid[lane]),
       .in_ready  (rdata_ready[lane]),
       .in_data   (rdata_flit[lane]),
+      .out_valid (lane_skid_valid[lane]),
+      .out_ready (lane_skid_ready[lane]),
+      .out_data  (lane_skid_flit[lane])
+    );
+
+    noc_pipe #(
+      .WIDTH (RDATA_W)
+    ) register (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (lane_skid_valid[lane]),
+      .in_ready  (lane_skid_ready[lane]),
+      .in_data   (lane_skid_flit[lane]),
       .out_valid (lane_valid[lane]),
       .out_ready (lane_grant[lane]),
       .out_data  (lane_flit[lane])
@@ -193,6 +211,8 @@ module noc_reorder #(
   logic             arrive_end;
   logic [3:0]       arrive_written;
   logic [SLOTS-1:0] arrive_onehot;
+  logic [1:0]       slot_beat [SLOTS];
+  logic [SLOTS-1:0] slot_end;
   logic [3:0]       lane_written [2];
   logic [1:0]       lane_beat [2];
   logic [1:0]       lane_end;
@@ -202,14 +222,18 @@ module noc_reorder #(
   assign arrive_valid = |lane_valid;
   assign arrive = lane_grant[1] ? lane_flit[1] : lane_flit[0];
 
-  // beats of a slot arrive in order, so the count of written beats is the beat number
+  // Beats of a slot arrive in order, so the count of written beats is the beat number. It is found for every
+  // slot before the lanes pick theirs.
   always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_beat[s][1] = slot_written[s][1];
+      slot_beat[s][0] = (slot_written[s][0] && !slot_written[s][1]) || (slot_written[s][2] && !slot_written[s][3]);
+      slot_end[s] = slot_beat[s] == slot_len[s];
+    end
     for (int lane = 0; lane < 2; lane++) begin
       lane_written[lane] = slot_written[lane_flit[lane].slot];
-      lane_beat[lane][1] = lane_written[lane][1];
-      lane_beat[lane][0] = (lane_written[lane][0] && !lane_written[lane][1])
-                           || (lane_written[lane][2] && !lane_written[lane][3]);
-      lane_end[lane] = lane_beat[lane] == slot_len[lane_flit[lane].slot];
+      lane_beat[lane] = slot_beat[lane_flit[lane].slot];
+      lane_end[lane] = slot_end[lane_flit[lane].slot];
     end
   end
 
@@ -260,7 +284,7 @@ module noc_reorder #(
   logic [SLOTS-1:0] current_onehot;
   logic [1:0]       current_beat;
   logic [1:0]       current_len;
-  logic [SLOTS-1:0] written_now;
+  logic [3:0]       current_written;
   logic             current_ready;
   logic [2:0]       out_count;
   logic             room;
@@ -278,8 +302,8 @@ module noc_reorder #(
   logic [SLOTS-1:0] start_grant;
   logic [4:0]       start_slot;
   logic [1:0]       start_len;
-  logic [SLOTS-1:0] slot_single;
-  logic [SLOTS-1:0] free_next;
+  logic [1:0]       len_masked;
+  logic [1:0]       len_all;
   logic             issue;
   logic             issue_last;
   logic [4:0]       issue_slot;
@@ -288,14 +312,16 @@ module noc_reorder #(
   logic [SLOTS-1:0] follows;
   logic [SLOTS-1:0] ready_next;
 
+  // the beat number is applied after the slot select, as it comes from a register with many loads
   always_comb begin
+    current_written = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      written_now[s] = slot_written[s][current_beat];
+      current_written = current_written | ({4{current_onehot[s]}} & slot_written[s]);
     end
   end
 
   // at most four beats are counted from the read registers to the r output, which holds four
-  assign current_ready = |(current_onehot & written_now);
+  assign current_ready = current_written[current_beat];
   assign room = out_count < 3'(R_LIMIT);
   assign issue_current = current_valid && current_ready && room;
   assign finishing = issue_current && current_beat == current_len;
@@ -314,12 +340,13 @@ module noc_reorder #(
     start_wrap = !(|start_masked);
     start_grant = start_wrap ? first_all[SLOTS-1:0] : first_masked[SLOTS-1:0];
     start_slot = start_wrap ? encode(first_all) : encode(first_masked);
-    start_len = '0;
+    len_masked = '0;
+    len_all = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      start_len = start_len | ({2{start_grant[s]}} & slot_len[s]);
-      slot_single[s] = slot_len[s] == 2'd0;
+      len_masked = len_masked | ({2{first_masked[s]}} & slot_len[s]);
+      len_all = len_all | ({2{first_all[s]}} & slot_len[s]);
     end
-    free_next = (finishing ? current_onehot : '0) | (start ? start_grant & slot_single : '0);
+    start_len = start_wrap ? len_all : len_masked;
   end
 
   always_ff @(posedge clk) begin
@@ -339,7 +366,6 @@ module noc_reorder #(
     if (!rst_n) begin
       current_valid <= 1'b0;
       free_valid <= 1'b0;
-      free_onehot <= '0;
     end else begin
       if (finishing) begin
         current_valid <= 1'b0;
@@ -348,7 +374,6 @@ module noc_reorder #(
       end
       // a slot is freed one cycle after its last read launches, which keeps the allocation search off the issue path
       free_valid <= issue && issue_last;
-      free_onehot <= free_next;
     end
   end
 
@@ -361,10 +386,11 @@ module noc_reorder #(
       current_beat <= 2'd1;
       current_len <= start_len;
     end
-    if (issue) begin
-      free_slot <= issue_slot;
-    end
   end
+
+  // the slot freed is always the one last started, so the current registers name it
+  assign free_onehot = free_valid ? current_onehot : '0;
+  assign free_slot = current_slot;
 
   // the successor of the finishing slot may start in the next cycle
   always_comb begin
@@ -509,13 +535,11 @@ module noc_reorder #(
   logic         spare_push;
   logic         head_open;
   logic         r_pop;
-  logic [2:0]   count_issued;
 
   assign head_open = !r_valid || r_ready;
   assign spare_any = spare_count != 2'd0;
   assign spare_push = fetch_valid && (spare_any || !head_open);
   assign r_pop = r_valid && r_ready;
-  assign count_issued = out_count + {2'b0, issue};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -535,7 +559,11 @@ module noc_reorder #(
         spare_next <= spare_next == 2'(R_SPARE - 1) ? 2'd0 : spare_next + 2'd1;
       end
       spare_count <= spare_count + {1'b0, spare_push} - {1'b0, head_open && spare_any};
-      out_count <= r_pop ? count_issued - 3'd1 : count_issued;
+      if (issue && !r_pop) begin
+        out_count <= out_count + 3'd1;
+      end else if (!issue && r_pop) begin
+        out_count <= out_count - 3'd1;
+      end
     end
   end
 
@@ -637,7 +665,10 @@ module noc_reorder #(
     tag_match_live = tag_match & ~release_onehot;
   end
 
-  // b lane inputs
+  // b lane inputs, registered as the r lanes are
+  bresp_flit_t [1:0] bresp_skid_flit;
+  logic [1:0]        bresp_skid_valid;
+  logic [1:0]        bresp_skid_ready;
   bresp_flit_t [1:0] bresp_lane_flit;
   logic [1:0]        bresp_lane_valid;
   logic [1:0]        bresp_lane_grant;
@@ -652,6 +683,19 @@ module noc_reorder #(
       .in_valid  (bresp_valid[lane]),
       .in_ready  (bresp_ready[lane]),
       .in_data   (bresp_flit[lane]),
+      .out_valid (bresp_skid_valid[lane]),
+      .out_ready (bresp_skid_ready[lane]),
+      .out_data  (bresp_skid_flit[lane])
+    );
+
+    noc_pipe #(
+      .WIDTH (BRESP_W)
+    ) register (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .in_valid  (bresp_skid_valid[lane]),
+      .in_ready  (bresp_skid_ready[lane]),
+      .in_data   (bresp_skid_flit[lane]),
       .out_valid (bresp_lane_valid[lane]),
       .out_ready (bresp_lane_grant[lane]),
       .out_data  (bresp_lane_flit[lane])
@@ -693,6 +737,8 @@ module noc_reorder #(
   end
 
   // release of tags, one per cycle in id order
+  // A tag whose predecessor is released becomes head on that edge and is a candidate from the next cycle on. This
+  // keeps the compare with the released tag out of the pick, at one idle cycle between tags of one id.
   logic [1:0]      b_count;
   logic            b_room;
   logic [TAGS-1:0] tag_follows;
@@ -711,13 +757,10 @@ module noc_reorder #(
   logic [5:0]      release_id;
   logic            b_push;
 
-  assign b_room = {1'b0, b_count} + {1'b0, release_valid} < 3'(B_LIMIT);
-
   always_comb begin
     for (int t = 0; t < TAGS; t++) begin
       tag_follows[t] = release_valid && tag_busy[t] && !tag_head[t] && tag_pred[t] == release_tag;
-      tag_candidate[t] = tag_busy[t] && !new_tag_mask[t] && tag_done[t] && !tag_claimed[t]
-                         && (tag_head[t] || tag_follows[t])
+      tag_candidate[t] = tag_busy[t] && tag_done[t] && !tag_claimed[t] && tag_head[t]
                          && (tag_last[t] ? b_room : !tag_tail[t]);
     end
   end
@@ -821,11 +864,13 @@ module noc_reorder #(
   logic       b_spare_push;
   logic       b_open;
   logic [1:0] b_count_pushed;
+  logic [1:0] b_count_next;
 
   assign b_open = !b_valid || b_ready;
   assign b_spare_any = b_spare_count != 2'd0;
   assign b_spare_push = b_push && (b_spare_any || !b_open);
   assign b_count_pushed = b_count + {1'b0, b_push};
+  assign b_count_next = b_valid && b_ready ? b_count_pushed - 2'd1 : b_count_pushed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -834,6 +879,7 @@ module noc_reorder #(
       b_spare_first <= 1'b0;
       b_spare_next <= 1'b0;
       b_count <= '0;
+      b_room <= 1'b1;
     end else begin
       if (b_open) begin
         b_valid <= b_spare_any || b_push;
@@ -845,7 +891,9 @@ module noc_reorder #(
         b_spare_next <= !b_spare_next;
       end
       b_spare_count <= b_spare_count + {1'b0, b_spare_push} - {1'b0, b_open && b_spare_any};
-      b_count <= b_valid && b_ready ? b_count_pushed - 2'd1 : b_count_pushed;
+      b_count <= b_count_next;
+      // room for one more b, registered from the next count and release to keep the count off the pick
+      b_room <= {1'b0, b_count_next} + {2'b0, |tag_candidate} < 3'(B_LIMIT);
     end
   end
 
@@ -872,6 +920,10 @@ module noc_reorder #(
     end
     if (rst_n && done_valid) begin
       assert (tag_busy[done_flit.tag] && !new_tag_mask[done_flit.tag] && !tag_done[done_flit.tag]);
+    end
+    // A tag written for a new burst still holds the claim of its last release, so the pick needs no mask for it.
+    if (rst_n) begin
+      assert ((tag_candidate & new_tag_mask) == '0);
     end
   end
 

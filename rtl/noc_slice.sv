@@ -250,19 +250,14 @@ module noc_slice
       .rst_out_n(switch_rst_n[row])
     );
 
-    // The pin gates get their own synchronizer, so each gate input is a flop with a few loads. It is cleared by the
-    // pin and samples the block's synchronized reset, which releases it on the same edge as the units. Synthesis
-    // merges synchronizers of identical inputs, and these differ from the units' in both.
-    logic west_released;
-
-    noc_sync u_west_gate (
+    // The pin gates of each row and channel get their own reset synchronizer, so each gate input is a flop with a
+    // few loads beside its pins. Plain synchronizer flops would be merged by synthesis into one for all the pins.
+    noc_reset_sync u_west_gate (
       .clk(noc_clk),
-      .rst_n(noc_rst_n),
-      .data_in(noc_rst_sync_n),
-      .data_out(west_released)
+      .rst_in_n(noc_rst_sync_n),
+      .test_mode,
+      .rst_out_n(west_gate_n[row])
     );
-
-    assign west_gate_n[row] = test_mode ? noc_rst_n : west_released;
 
   end
 
@@ -275,16 +270,12 @@ module noc_slice
       .rst_out_n(egress_rst_n[channel])
     );
 
-    logic east_released;
-
-    noc_sync u_east_gate (
+    noc_reset_sync u_east_gate (
       .clk(noc_clk),
-      .rst_n(noc_rst_n),
-      .data_in(noc_rst_sync_n),
-      .data_out(east_released)
+      .rst_in_n(noc_rst_sync_n),
+      .test_mode,
+      .rst_out_n(east_gate_n[channel])
     );
-
-    assign east_gate_n[channel] = test_mode ? noc_rst_n : east_released;
 
   end
 
@@ -525,13 +516,13 @@ module noc_slice
   bresp_flit_t [1:0][1:0]    cross_bresp_flit;
   credit_t [1:0][1:0]        cross_credit;
 
-  // egresses, response index = port
-  logic [1:0]                egress_hdr_valid;
-  logic [1:0]                egress_hdr_ready;
-  header_flit_t [1:0]        egress_hdr_flit;
-  logic [1:0]                egress_data_valid;
-  logic [1:0]                egress_data_ready;
-  data_flit_t [1:0]          egress_data_flit;
+  // egresses, request index = lane, response index = port
+  logic [1:0][2:0]           egress_hdr_valid;
+  logic [1:0][2:0]           egress_hdr_ready;
+  header_flit_t [1:0][2:0]   egress_hdr_flit;
+  logic [1:0][2:0]           egress_data_valid;
+  logic [1:0][2:0]           egress_data_ready;
+  data_flit_t [1:0][2:0]     egress_data_flit;
   logic [1:0][3:0]           egress_rdata_valid;
   logic [1:0][3:0]           egress_rdata_ready;
   rdata_flit_t [1:0][3:0]    egress_rdata_flit;
@@ -649,10 +640,10 @@ module noc_slice
         .reorder_bresp_ready(reorder_bresp_ready[row]),
         .reorder_bresp_flit(reorder_bresp_flit[row]),
         .egress_hdr_valid(),
-        .egress_hdr_ready(1'b0),
+        .egress_hdr_ready('0),
         .egress_hdr_flit(),
         .egress_data_valid(),
-        .egress_data_ready(1'b0),
+        .egress_data_ready('0),
         .egress_data_flit(),
         .egress_rdata_valid('0),
         .egress_rdata_ready(),

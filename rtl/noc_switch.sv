@@ -21,13 +21,14 @@ module noc_switch
   input  logic [1:0]         reorder_bresp_ready,
   output bresp_flit_t [1:0]  reorder_bresp_flit,
 
-  // egress of this row (rows 1 and 2), response index = port
-  output logic               egress_hdr_valid,
-  input  logic               egress_hdr_ready,
-  output header_flit_t       egress_hdr_flit,
-  output logic               egress_data_valid,
-  input  logic               egress_data_ready,
-  output data_flit_t         egress_data_flit,
+  // egress of this row (rows 1 and 2), request lane 0 = outer port, 1 = own port, 2 = cross link,
+  // response index = port
+  output logic [2:0]         egress_hdr_valid,
+  input  logic [2:0]         egress_hdr_ready,
+  output header_flit_t [2:0] egress_hdr_flit,
+  output logic [2:0]         egress_data_valid,
+  input  logic [2:0]         egress_data_ready,
+  output data_flit_t [2:0]   egress_data_flit,
   input  logic [3:0]         egress_rdata_valid,
   output logic [3:0]         egress_rdata_ready,
   input  rdata_flit_t [3:0]  egress_rdata_flit,
@@ -143,49 +144,42 @@ module noc_switch
     localparam int OUTER = ROW == 1 ? 0 : 3;
     localparam logic [3:0] OTHER_HALF = ROW == 1 ? 4'b1100 : 4'b0011;
 
-    // input skids, index = channel
-    logic [1:0]         from_own_hdr_valid, from_own_hdr_ready, from_own_data_valid, from_own_data_ready;
-    header_flit_t [1:0] from_own_hdr;
-    data_flit_t [1:0]   from_own_data;
-    logic [1:0]         from_outer_hdr_valid, from_outer_hdr_ready, from_outer_data_valid, from_outer_data_ready;
-    header_flit_t [1:0] from_outer_hdr;
-    data_flit_t [1:0]   from_outer_data;
-    logic               from_cross_hdr_valid, from_cross_hdr_ready, from_cross_data_valid, from_cross_data_ready;
-    header_flit_t       from_cross_hdr;
-    data_flit_t         from_cross_data;
+    // The lanes toward this row's channel go straight on to the egress, which registers them itself. A merge
+    // here would put its grant and the wire on to the egress in one cycle.
+    assign egress_hdr_valid = {cross_in_hdr_valid, port_hdr_valid[NEAR], outer_hdr_valid[NEAR]};
+    assign egress_hdr_flit = {cross_in_hdr_flit, port_hdr_flit[NEAR], outer_hdr_flit[NEAR]};
+    assign {cross_in_hdr_ready, port_hdr_ready[NEAR], outer_hdr_ready[NEAR]} = egress_hdr_ready;
+    assign egress_data_valid = {cross_in_data_valid, port_data_valid[NEAR], outer_data_valid[NEAR]};
+    assign egress_data_flit = {cross_in_data_flit, port_data_flit[NEAR], outer_data_flit[NEAR]};
+    assign {cross_in_data_ready, port_data_ready[NEAR], outer_data_ready[NEAR]} = egress_data_ready;
 
-    for (genvar c = 0; c < 2; c++) begin : g_input
-      noc_skid #(.WIDTH(HEADER_W)) u_own_hdr (
-        .clk, .rst_n,
-        .in_valid(port_hdr_valid[c]), .in_ready(port_hdr_ready[c]), .in_data(port_hdr_flit[c]),
-        .out_valid(from_own_hdr_valid[c]), .out_ready(from_own_hdr_ready[c]), .out_data(from_own_hdr[c])
-      );
-      noc_skid #(.WIDTH(DATA_FLIT_W)) u_own_data (
-        .clk, .rst_n,
-        .in_valid(port_data_valid[c]), .in_ready(port_data_ready[c]), .in_data(port_data_flit[c]),
-        .out_valid(from_own_data_valid[c]), .out_ready(from_own_data_ready[c]), .out_data(from_own_data[c])
-      );
-      noc_skid #(.WIDTH(HEADER_W)) u_outer_hdr (
-        .clk, .rst_n,
-        .in_valid(outer_hdr_valid[c]), .in_ready(outer_hdr_ready[c]), .in_data(outer_hdr_flit[c]),
-        .out_valid(from_outer_hdr_valid[c]), .out_ready(from_outer_hdr_ready[c]), .out_data(from_outer_hdr[c])
-      );
-      noc_skid #(.WIDTH(DATA_FLIT_W)) u_outer_data (
-        .clk, .rst_n,
-        .in_valid(outer_data_valid[c]), .in_ready(outer_data_ready[c]), .in_data(outer_data_flit[c]),
-        .out_valid(from_outer_data_valid[c]), .out_ready(from_outer_data_ready[c]), .out_data(from_outer_data[c])
-      );
-    end
+    // input skids toward the far channel
+    logic         from_own_hdr_valid, from_own_hdr_ready, from_own_data_valid, from_own_data_ready;
+    header_flit_t from_own_hdr;
+    data_flit_t   from_own_data;
+    logic         from_outer_hdr_valid, from_outer_hdr_ready, from_outer_data_valid, from_outer_data_ready;
+    header_flit_t from_outer_hdr;
+    data_flit_t   from_outer_data;
 
-    noc_skid #(.WIDTH(HEADER_W)) u_cross_hdr (
+    noc_skid #(.WIDTH(HEADER_W)) u_own_hdr (
       .clk, .rst_n,
-      .in_valid(cross_in_hdr_valid), .in_ready(cross_in_hdr_ready), .in_data(cross_in_hdr_flit),
-      .out_valid(from_cross_hdr_valid), .out_ready(from_cross_hdr_ready), .out_data(from_cross_hdr)
+      .in_valid(port_hdr_valid[FAR]), .in_ready(port_hdr_ready[FAR]), .in_data(port_hdr_flit[FAR]),
+      .out_valid(from_own_hdr_valid), .out_ready(from_own_hdr_ready), .out_data(from_own_hdr)
     );
-    noc_skid #(.WIDTH(DATA_FLIT_W)) u_cross_data (
+    noc_skid #(.WIDTH(DATA_FLIT_W)) u_own_data (
       .clk, .rst_n,
-      .in_valid(cross_in_data_valid), .in_ready(cross_in_data_ready), .in_data(cross_in_data_flit),
-      .out_valid(from_cross_data_valid), .out_ready(from_cross_data_ready), .out_data(from_cross_data)
+      .in_valid(port_data_valid[FAR]), .in_ready(port_data_ready[FAR]), .in_data(port_data_flit[FAR]),
+      .out_valid(from_own_data_valid), .out_ready(from_own_data_ready), .out_data(from_own_data)
+    );
+    noc_skid #(.WIDTH(HEADER_W)) u_outer_hdr (
+      .clk, .rst_n,
+      .in_valid(outer_hdr_valid[FAR]), .in_ready(outer_hdr_ready[FAR]), .in_data(outer_hdr_flit[FAR]),
+      .out_valid(from_outer_hdr_valid), .out_ready(from_outer_hdr_ready), .out_data(from_outer_hdr)
+    );
+    noc_skid #(.WIDTH(DATA_FLIT_W)) u_outer_data (
+      .clk, .rst_n,
+      .in_valid(outer_data_valid[FAR]), .in_ready(outer_data_ready[FAR]), .in_data(outer_data_flit[FAR]),
+      .out_valid(from_outer_data_valid), .out_ready(from_outer_data_ready), .out_data(from_outer_data)
     );
 
     // merge toward the far channel, index 0 = outer port, 1 = own port
@@ -196,25 +190,25 @@ module noc_switch
 
     noc_rr_arbiter #(.N(2)) u_far_hdr_arbiter (
       .clk, .rst_n,
-      .request({from_own_hdr_valid[FAR], from_outer_hdr_valid[FAR]}),
+      .request({from_own_hdr_valid, from_outer_hdr_valid}),
       .advance(far_hdr_ready),
       .grant(far_hdr_grant)
     );
-    assign far_hdr_valid = from_own_hdr_valid[FAR] || from_outer_hdr_valid[FAR];
-    assign far_hdr = far_hdr_grant[1] ? from_own_hdr[FAR] : from_outer_hdr[FAR];
-    assign from_outer_hdr_ready[FAR] = far_hdr_grant[0] && far_hdr_ready;
-    assign from_own_hdr_ready[FAR] = far_hdr_grant[1] && far_hdr_ready;
+    assign far_hdr_valid = from_own_hdr_valid || from_outer_hdr_valid;
+    assign far_hdr = far_hdr_grant[1] ? from_own_hdr : from_outer_hdr;
+    assign from_outer_hdr_ready = far_hdr_grant[0] && far_hdr_ready;
+    assign from_own_hdr_ready = far_hdr_grant[1] && far_hdr_ready;
 
     noc_rr_arbiter #(.N(2)) u_far_data_arbiter (
       .clk, .rst_n,
-      .request({from_own_data_valid[FAR], from_outer_data_valid[FAR]}),
+      .request({from_own_data_valid, from_outer_data_valid}),
       .advance(far_data_ready),
       .grant(far_data_grant)
     );
-    assign far_data_valid = from_own_data_valid[FAR] || from_outer_data_valid[FAR];
-    assign far_data = far_data_grant[1] ? from_own_data[FAR] : from_outer_data[FAR];
-    assign from_outer_data_ready[FAR] = far_data_grant[0] && far_data_ready;
-    assign from_own_data_ready[FAR] = far_data_grant[1] && far_data_ready;
+    assign far_data_valid = from_own_data_valid || from_outer_data_valid;
+    assign far_data = far_data_grant[1] ? from_own_data : from_outer_data;
+    assign from_outer_data_ready = far_data_grant[0] && far_data_ready;
+    assign from_own_data_ready = far_data_grant[1] && far_data_ready;
 
     noc_pipe #(.WIDTH(HEADER_W)) u_far_hdr (
       .clk, .rst_n,
@@ -226,60 +220,6 @@ module noc_switch
       .in_valid(far_data_valid), .in_ready(far_data_ready), .in_data(far_data),
       .out_valid(cross_out_data_valid), .out_ready(cross_out_data_ready), .out_data(cross_out_data_flit)
     );
-
-    // merge into the egress, round robin over the four source ports
-    logic [3:0] egress_hdr_request, egress_hdr_grant, egress_data_request, egress_data_grant;
-
-    always_comb begin
-      for (int p = 0; p < 4; p++) begin
-        if (p == OUTER) begin
-          egress_hdr_request[p] = from_outer_hdr_valid[NEAR];
-          egress_data_request[p] = from_outer_data_valid[NEAR];
-        end else if (p == ROW) begin
-          egress_hdr_request[p] = from_own_hdr_valid[NEAR];
-          egress_data_request[p] = from_own_data_valid[NEAR];
-        end else begin
-          egress_hdr_request[p] = from_cross_hdr_valid && from_cross_hdr.port == 2'(p);
-          egress_data_request[p] = from_cross_data_valid && from_cross_data.port == 2'(p);
-        end
-      end
-    end
-
-    noc_rr_arbiter #(.N(4)) u_egress_hdr_arbiter (
-      .clk, .rst_n,
-      .request(egress_hdr_request),
-      .advance(egress_hdr_ready),
-      .grant(egress_hdr_grant)
-    );
-    assign egress_hdr_valid = |egress_hdr_request;
-    assign egress_hdr_flit = egress_hdr_grant[OUTER] ? from_outer_hdr[NEAR] :
-                             egress_hdr_grant[ROW] ? from_own_hdr[NEAR] : from_cross_hdr;
-    assign from_outer_hdr_ready[NEAR] = egress_hdr_grant[OUTER] && egress_hdr_ready;
-    assign from_own_hdr_ready[NEAR] = egress_hdr_grant[ROW] && egress_hdr_ready;
-    assign from_cross_hdr_ready = |(egress_hdr_grant & OTHER_HALF) && egress_hdr_ready;
-
-    noc_rr_arbiter #(.N(4)) u_egress_data_arbiter (
-      .clk, .rst_n,
-      .request(egress_data_request),
-      .advance(egress_data_ready),
-      .grant(egress_data_grant)
-    );
-    assign egress_data_valid = |egress_data_request;
-    assign egress_data_flit = egress_data_grant[OUTER] ? from_outer_data[NEAR] :
-                              egress_data_grant[ROW] ? from_own_data[NEAR] : from_cross_data;
-    assign from_outer_data_ready[NEAR] = egress_data_grant[OUTER] && egress_data_ready;
-    assign from_own_data_ready[NEAR] = egress_data_grant[ROW] && egress_data_ready;
-    assign from_cross_data_ready = |(egress_data_grant & OTHER_HALF) && egress_data_ready;
-
-    // A flit on the cross link that names a port of this half would never be granted.
-    always_ff @(posedge clk) begin
-      if (rst_n && from_cross_hdr_valid) begin
-        assert ((OTHER_HALF & (4'b1 << from_cross_hdr.port)) != 0);
-      end
-      if (rst_n && from_cross_data_valid) begin
-        assert ((OTHER_HALF & (4'b1 << from_cross_data.port)) != 0);
-      end
-    end
 
     // responses from this row's egress
     assign reorder_rdata_valid[NEAR] = egress_rdata_valid[ROW];
