@@ -21,18 +21,18 @@ tee -file $build_dir/reports/route_global.txt \
   [list global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose]
 set global_seconds [expr {[clock seconds] - $start}]
 
-# Timing is repaired on the routed estimate only where it fails, with scan_en free for hold as at the tree.
+# Hold is repaired on the routed estimate where it fails, with scan_en free as at the tree and the same margin.
+# Setup is not repaired here: on this design a pass at this stage ran for most of an hour.
 estimate_parasitics -global_routing
 set setup_slack [sta::worst_slack -scene $slow_corner -max]
 set hold_slack [sta::worst_slack -scene $fast_corner -min]
 puts [format "global route: setup %.1f ps at %s, hold %.1f ps at %s" $setup_slack $slow_corner $hold_slack \
   $fast_corner]
-if {$setup_slack < 0 || $hold_slack < 0} {
+write_stage global_route
+if {$hold_slack < 0} {
   global_route -start_incremental
-  # Setup repair here works on the worst path of each endpoint only, since a full pass takes most of an hour.
-  repair_timing -setup -repair_tns 0 -verbose
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 20 -verbose
+  repair_timing -hold -hold_margin 5 -verbose
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
   check_placement -verbose
@@ -43,7 +43,7 @@ tee -file $build_dir/reports/route_global_timing.txt [list report_checks -path_d
   -group_path_count 5 -digits 1]
 tee -append -file $build_dir/reports/route_global_timing.txt [list report_checks -path_delay min \
   -scenes $fast_corner -group_path_count 5 -digits 1]
-write_stage global_route
+write_stage global_route_repair
 
 # detailed route
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -output_maze $build_dir/route_maze.log \
