@@ -51,7 +51,8 @@ sign-off run, which is still to be made.
        chain flush.
      - medium
      - The wrapper holds both enables low while scan_en is high, and its collision assertion is off in shift.
-     - the first full sign-off run (not yet made)
+     - make scan-sim (all 17 chains of an early placed netlist flushed with the SRAM model), the first full sign-off
+       run (not yet made)
    * - DR6
      - A ready pin that may reach only a flop tells the block of a transfer one cycle late. The block must then drop
        valid for a cycle, and every channel runs at half rate.
@@ -73,7 +74,8 @@ sign-off run, which is still to be made.
      - Budget restated to 731 ps of logic per stage, and 320 ps (estimate) for SRAM clock to output with only a
        register after it. A limit on east-port insertion delay was not taken, because port budgets count from the mean
        clock arrival at the port registers.
-     - the first full sign-off run (not yet made)
+     - r05 (port registers within 37.6 ps of the mean arrival at SS after the tree), the first full sign-off run
+       (not yet made)
    * - DR9
      - A slot is held for the controller latency L plus about 10 cycles, and one port alone gets 4 x 32 / (L + 10) beats
        per cycle, 0.93 at L = 127 and 0.70 with 24 slots. An unaligned 16-beat burst takes 5 slots.

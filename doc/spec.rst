@@ -41,8 +41,8 @@ Units
    * - Switch
      - noc_switch
      - 4
-     - in rows 0 and 3 wiring only, in rows 1 and 2 the receiver skids, the request merges, the cross-link
-       registers and the registers toward the outer row
+     - in rows 0 and 3 wiring only, in rows 1 and 2 the receiver skids, the merge toward the far channel, the
+       cross-link registers and the registers toward the outer row
    * - Channel egress
      - noc_egress
      - 2
@@ -105,9 +105,11 @@ A false match of the hash only delays a sub-request. The exact fold is given in 
 Egress side
 ~~~~~~~~~~~
 
-Headers and write beats arrive from the merges in the switch, and the egress registers each of them on entry. It then
-writes each header into the queue entry that its port owns for its direction, and each write beat into the W SRAMs at
-{port, write slot, beat} through a write register. Every header and beat has a reserved place, so the
+Headers arrive on three lanes (the own row's port, the outer row's port and the cross link from the other half),
+and the egress registers each lane on entry. Every header holds a reserved queue entry and the lanes serve different
+ports, so all three can enter the queue in the same cycle, each into the entry that its port owns for its
+direction. Write beats pass a skid and a register on each lane and are merged round robin by port inside the egress,
+then written into the W SRAMs at {port, write slot, beat} through a write register. Every header and beat has a reserved place, so the
 egress inputs never stall. The arbiter grants one entry per cycle into a grant register, and the entry is then handed
 to the AR or AW output. The W sequencer keeps the write slots in AW order and reads each beat as soon as it has been
 written, into a register and through a four-beat buffer to the W output. When the read of a slot's last beat is
@@ -126,7 +128,8 @@ Each lane leaves the egress from a register, with a four-entry buffer in front o
 buffers take the beats for a port that is busy with the other channel's beats, so that the controller's R channel
 keeps moving.
 
-The reorder unit merges its two R lanes at one beat per cycle into a write register and from there into the SRAMs at
+The reorder unit registers each incoming R and B lane behind its skid, because the lanes come over long wires from
+the egresses. It merges its two R lanes at one beat per cycle into a write register and from there into the SRAMs at
 {slot, beat}, and counts the beats of each slot, because beats of one downstream ID return in order. RLAST from the
 controller is not used.
 
@@ -145,10 +148,10 @@ handshakes, buffers and arbitration: header and data on the request side, R and 
 can therefore take one header and one write beat, and return one R beat and one B, in the same cycle.
 
 Each port has one request lane for each channel, leaving the port from its lane register. Rows 0 and 3 send both of
-their lanes over their link to the middle row. At switch 1, the lanes of ports 0 and 1 for channel 1 merge into the
-cross link 1 to 2, and the three inputs of egress 0 (port 1 local, port 0 from link 0 to 1, ports 2 and 3 from the
-cross link 2 to 1) merge into the egress. Both merges are round robin by source port, which gives each port an equal
-share wherever it enters. Switch 2 mirrors switch 1 for channel 1.
+their lanes over their link to the middle row. At switch 1, the lanes of ports 0 and 1 for channel 1 merge round
+robin into the cross link 1 to 2. The three header lanes toward egress 0 (port 1 local, port 0 from link 0 to 1,
+ports 2 and 3 from the cross link 2 to 1) pass the switch unmerged and are registered in the egress, whose data merge
+is round robin by source port. Each port therefore gets an equal share wherever it enters. Switch 2 mirrors switch 1 for channel 1.
 
 Response lanes are point to point, one for every pair of channel and port. A port that cannot take a beat never
 blocks another port's beats in the column.
@@ -175,8 +178,9 @@ blocks another port's beats in the column.
 
 Channel 1 mirrors the table, with port 2 local at switch 2.
 
-Every row crossing is a register at the sender and a noc_skid at the receiver. The skid passes a flit straight
-through when it is empty, so a link carries one flit per sub-lane per cycle and no combinational path crosses a row.
+Every row crossing is a register at the sender and a noc_skid at the receiver, and the egress and the reorder unit
+also register each lane behind its skid. The skid passes a flit straight through when it is empty, so a link
+carries one flit per sub-lane per cycle and no combinational path crosses a row.
 Where a unit's own output register drives a link, it is that link's register: the port's lane registers drive links
 0 to 1 and 3 to 2, and the egress's response registers drive the link to the outer row of their half and the cross
 link. The column itself adds one register for each remaining hop, in the middle switches. The cross-link register
@@ -263,8 +267,8 @@ Request, port 0 to channel 1:
      - cross-link register 1 to 2 (switch 1)
      - receiver skid, round robin with port 1
    * - t+4
-     - header input register (egress 1)
-     - receiver skid at switch 2, round robin into the egress
+     - header lane register (egress 1)
+     - receiver skid at switch 2, straight on to the egress
    * - t+5
      - queue entry with class and age
      - entry chosen by port and direction, class from AxQOS
@@ -294,21 +298,24 @@ Response, channel 1 to port 0:
      - register toward row 0 (switch 1)
      - receiver skid
    * - t+3
-     - reorder write register, slot status
-     - receiver skid, merge of the two lanes
+     - reorder lane register
+     - receiver skid
    * - t+4
+     - reorder write register, slot status
+     - merge of the two lanes
+   * - t+5
      - SRAM write, read address register
      - the slot becomes ready and is started
-   * - t+5
+   * - t+6
      - SRAM read, beat attributes
      - SRAM clock to output
-   * - t+6
+   * - t+7
      - R output register
      - SRAM data straight into the register, s0_rvalid rises after this edge
 
-The read of a beat at t+5 always falls one edge after its write at t+4. Every request to the far channel takes 7
+The read of a beat at t+6 always falls one edge after its write at t+5. Every request to the far channel takes 7
 cycles and every request to the near channel 6, one register less in the column. The responses to the far outer row
-take 6 cycles and all others 5. A write response takes 5 cycles on the farthest pairs. All are within the limit of 8.
+take 7 cycles and all others 6. A write response takes 6 cycles on the farthest pairs. All are within the limit of 8.
 
 .. list-table::
    :header-rows: 1
@@ -327,16 +334,16 @@ take 6 cycles and all others 5. A write response takes 5 cycles on the farthest 
      - 7
      - 8
    * - read response, farthest pairs
-     - 6
-     - 6
+     - 7
+     - 7
      - 8
    * - read response, all other pairs
-     - 5
-     - 5
+     - 6
+     - 6
      - 8
    * - write response, farthest pairs
      -
-     - 5
+     - 6
      - 8
 
 The measured figures are the maximum over the pairs of each group in the testbench's latency run. The other pairs
@@ -481,8 +488,8 @@ Scan uses 16 chains on noc_clk and one on apb_clk, on the ports scan_en, test_mo
 The RTL declares the ports and ties scan_out low, and the chains are stitched in the flow after global placement.
 Every flop without an asynchronous set or clear is swapped for its SDFH scan twin, which has only an inverted output,
 so each stage of a chain inverts. The synchronizer flops have asynchronous controls and no scan twin, and are left out
-of the chains, so no chain passes through or ends on a synchronizer stage. The 38,438 noc_clk flops give chains of
-2,402 or 2,403 flops, and the apb_clk chain holds 59.
+of the chains, so no chain passes through or ends on a synchronizer stage. The 40,140 noc_clk flops give chains of
+2,508 or 2,509 flops, and the apb_clk chain holds 59.
 
 Each chain takes a column of the core, down its west half and up its east half, so that both ends lie near the
 scan pins on the north edge. Within a half, the flops of one clock net follow each other, so that neighbours in a
@@ -497,7 +504,7 @@ Size
 ~~~~
 
 The unit estimates gave about 50,000 cells before scan and clock tree, about 21,000 of them flops. The design as
-synthesized is 2.6 times that count. Yosys at SS with RVT cells gives:
+synthesized is 2.7 times that count. Yosys at SS with RVT cells gives:
 
 .. list-table::
    :header-rows: 1
@@ -515,6 +522,10 @@ synthesized is 2.6 times that count. Yosys at SS with RVT cells gives:
      - 129,757
      - 37,881
      - 19,819
+   * - ROB_SLOTS 24, pipelined for placement
+     - 134,369
+     - 40,249
+     - 20,627
 
 The estimate left out storage that the design needs for its function. The response lanes are point to point, one for
 every pair of channel and port, and each has its register and a four-entry buffer of 136-bit R flits in its egress.
@@ -523,14 +534,15 @@ per entry. Hold registers sit at every input and output channel, at every row cr
 difference is therefore function that the estimate did not count, and the outline is sized from the synthesized
 design. ROB_SLOTS is 24, the lowest value of its range, because it gives the count nearest the estimate.
 
-The starting utilization counts cells, taps and macros over the core. At placement the cells take 19,983 um2, the
-taps about 270 um2, and the 14 macros (8.36 x 33.6 um, 281 um2 each) 3,934 um2, 24,190 um2 in all. For 43.2% the core
-needs 24,190 / 0.432 = 56,000 um2. With the required aspect of 1.1 tall to 1 wide this is 225.6 um wide by 248.2 um
-tall. The first core of 170 x 187 um was sized for the 50,000-cell estimate at 44%, started at 78% with the
-synthesized design, and was replaced.
+The starting utilization counts cells, taps and macros over the core at placement, with the scan flops swapped in.
+The cells then take 24,306 um2, the taps 278 um2, and the 14 macros (8.36 x 33.6 um, 281 um2 each) 3,933 um2, 28,517
+um2 in all. For 44% the core needs 28,517 / 0.44 = 64,800 um2. With the required aspect of 1.1 tall to 1 wide this
+is 243.0 um wide by 267.3 um tall (64,954 um2), which gives 43.9%. The first core of 170 x 187 um was sized for the
+50,000-cell estimate and started at 78% with the synthesized design. The second, 225.6 x 248.2 um, was sized before
+scan and reached 49.9% once the scan flops were in. Both were replaced.
 
-The final revision adds about 8% of logic and no macros, about 1,600 um2 or 2.9 points, and starts near 46%, within
-its limit of 48%.
+The final revision adds about 8% of logic and no macros, about 1,650 um2 or 2.5 points, and starts near 46.4%,
+within its limit of 48%.
 
 Placement
 ~~~~~~~~~
@@ -550,7 +562,7 @@ Placement
 
    > and < mark the edge that carries an SRAM's signal pins.
 
-Each port row is a band of 62.05 um (248.2 / 4), and every SRAM is centred in its band, which leaves about 14.2 um
+Each port row is a band of 66.8 um (267.3 / 4), and every SRAM is centred in its band, which leaves about 16.6 um
 above and below it. The port logic fills the first 38 um from the west edge, beside its pins. The kit's SRAM has all
 signal pins on its west edge on M4, so the west SRAM of each reorder unit is mirrored (MY). The two stand at 17% and
 42.5% of the core width and face each other across about 49 um that holds the reorder logic, and the reorder unit

@@ -5,3 +5,6 @@ r02a,,placement,170.0x187.0,77.9,135744,-361.1,-103.0,-19.6,,,20652,planned core
 r02b,,placement,225.6x248.2,44.7,137617,-378.8,-232.8,-19.4,,,20840,same RTL in a larger core
 r03,,placement,225.6x248.2,43.2,130402,-96.9,-21.1,-18.7,,,19983,local resets merged by synthesis; see r03
 r04,a8ea109,placement,225.6x248.2,43.6,131942,-81.1,-2.3,-18.0,,,20199,CI run from a clean clone
+r05a,7d76d23,placement,225.6x248.2,49.9,131942,-143.4,-35.5,-4.3,,,23727,r04 netlist with scan flops; flow of 7d76d23
+r05b,7d76d23,clock tree,225.6x248.2,,,-24.8,-0.17,-4.9,,,,same; estimated parasitics; 9119 tree and 7655 hold buffers
+r06,a39952f,placement,243.0x267.3,43.9,134369,-39.2,-0.45,-5.3,,,24306,CI run from a clean clone; pipelined RTL, new outline

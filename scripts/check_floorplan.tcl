@@ -202,8 +202,9 @@ if {[[$tech findLayer $max_route_layer] getRoutingLevel] > 7} {
 
 # scan: flip-flops with a scan twin, synchronizers aside, clock gates enabled by scan_en through buffers only,
 # 17 chains of ports
+# Placement repair buffers scan_en in long chains (94 buffers deep at most in r06), so the walk back allows 1,000.
 proc from_port {net port} {
-  for {set depth 0} {$depth < 20} {incr depth} {
+  for {set depth 0} {$depth < 1000} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1

@@ -11,33 +11,53 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 
 ## Status
 
-The base revision is taken through placement. Clock tree, routing, GDS and the full sign-off run are not made yet,
-so nothing is signed off. Every figure below comes from one `make ci` run on a clean clone of commit a8ea109
-(runs/r04 and runs/v01); the commits after it change documents, records, the floorplan check's bad input and the make target of the
-README picture only.
+The base revision is taken through placement in CI and meets this stage's timing bar there. A first pass of the
+back end (scan, clock tree and routing) is under way on the netlist of the previous revision (runs/r05). Nothing is signed off: the full sign-off run has not
+been made. The figures of the RTL, synthesis and placement come from one `make ci` run on a clean clone of commit
+a39952f (runs/r06). Its floorplan check failed on the depth of the scan_en buffers and was run again on the same
+build with the check's fix of the next commits, and passed. The clock tree figures come from run r05 (the r04
+netlist with the flow of commit 7d76d23), as marked. Later commits change the route stage, the floorplan check,
+documents and records only.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| read beats per kcycle, four ports | at least 1950 | 2015 | bench, test=workload |
+| read beats per kcycle, four ports | at least 1950 | 2034 | bench, test=workload |
 | write beats per kcycle, four ports | at least 1950 | 1995 | bench, test=workload |
-| mixed beats per kcycle | at least 3900 | 3999 | bench, test=workload |
+| mixed beats per kcycle | at least 3900 | 4001 | bench, test=workload |
 | request latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
-| response latency, farthest pair | at most 8 cycles | 6 | bench, test=latency |
+| response latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
 | coverage, lines and branches | at least 90% | 99.8% and 99.8% | signoff coverage |
-| mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 | signoff mutants |
-| cells (synthesized) | about 50,000 planned, at most 150,000 | 131,942 | synthesis, r04 |
-| starting utilization | 44% | 43.6% in a 225.6 x 248.2 um core | placement, r04 |
-| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -81.1 ps, TNS -2.3 ns | placement, r04 |
-| setup and hold at SS and FF, routed | 0 | not run | |
-| SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only so far) | flow settings |
+| mutants caught, all and control | 85% and 70% | 96.7% and 85% | signoff mutants |
+| cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 134,369 | synthesis, CI |
+| starting utilization | 44% | 43.9% in a 243.0 x 267.3 um core, with the scan flops | placement, CI (r06) |
+| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -39.2 ps, TNS -0.45 ns | placement, CI (r06) |
+| port registers around the mean clock arrival | within 47 ps at every corner | 37.6 ps at SS, 24.8 at FF | clock tree, r05 |
+| clock pin slew at TT | at most 60 ps | 107 ps at an SRAM clock pin | project's clock check on an r05 tree |
+| setup and hold at SS and FF, routed | 0 | not run (after the tree: -24.8 ps setup, -4.9 ps hold, estimated) | r05 |
+| SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | flow settings |
 | static IR drop per rail | at most 3% | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS | clean | not run | |
 
-Closed: the function, the bench goals, coverage and mutants, the locked constraints' early checks and the
-floorplan targets at placement. Open: placed timing misses the bar of this stage by 34 ps (the header hop across
-the middle into egress 0, see runs/r04); the cell count is 2.6 times the estimate (runs/r01); the clock tree, scan
-stitching, routing, power and IR analysis and the full sign-off run are the next work. `make ci` takes about 58
-minutes here, most of it timing-driven global placement of 132,000 cells, against an aim of 20.
+Closed: the function, the bench goals, coverage and mutants, the early sign-off checks and the floorplan targets at
+placement. Open:
+
+- The synthesized design has 134,369 cells, 2.7 times the planned 50,000 (runs/r01 has the count by unit). It is
+  within the sign-off bar of 1.5 times the locked 100,000.
+- 50 endpoints still fail setup at placement (worst -39.2 ps, within this stage's bar), all in the port's
+  allocation stage and the reorder unit's slot pick (runs/r06).
+- The first routing run (r05) is in progress. The full sign-off run, IR drop, DRC and LVS have not been made, and
+  the RTL is not frozen.
+- The SRAM clock pins, hung on register leaf nets, exceed the clock slew limit at TT.
+- Placement repair buffers scan_en, with its 41,000 loads, in chains up to 94 buffers deep; its delay in shift has
+  not been checked, and a tree of its own is the likely fix.
+- Four mutants survive, one of them new in the QoS arbiter's run counter (bit 3 of the previous run is never
+  checked by a run of eight or more grants); runs/v01 gives the reasons for the other three.
+- The read figure depends on the bench's random seed. Over seeds 1 to 12 of the workload run, on this RTL without the
+  port's registered conflict flag, it averaged 1989 beats per kcycle, and one seed gave 1948, below the goal of
+  1950. Only the default seed is a sign-off run.
+- test=reset expects the first AW and AR at an exact edge while its masters leave random gaps, so a change that
+  shifts the random stream can fail it without a fault in the design. The bench is not yet changed.
+- `make ci` takes about an hour here, most of it timing-driven global placement, against an aim of 20 minutes.
 
 ## Building and testing
 
@@ -54,7 +74,11 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stages; each writes `build/noc_slice/STAGE.odb` and restarts only when its inputs' content changes |
+| `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `route`, `finish` | the flow stages; each writes `build/noc_slice/STAGE.odb` (the last `final.odb`, `final.def`, `final.v` and `final.gds`) and restarts only when its inputs' content changes |
+| `make` | the hand-off views of the routed block in `build/noc_slice/views` (LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC for each mode) |
+| `make signoff` | everything from a clean checkout to GDS, the project's own checks below with their bad inputs, and the full sign-off run |
+| `make check-clock`, `check-cells` | the project's clock tree check (slew, port registers against the mean arrival, at SS, TT and FF) and cell check (utilization, SLVT share); each `-bad` target shows it failing on a damaged copy |
+| `make scan-sim`, `reset-sim` | the scan flush of all 17 chains of the final netlist (Verilator) and the four-state reset test (Icarus); each `-bad` target shows it failing on a broken netlist |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make picture` | the README picture from the placed design (needs ImageMagick) |
 | `make model` | the two Murphi models in `model/` (outside CI, about five minutes) |
@@ -62,7 +86,7 @@ Other targets:
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its verdict is the project's sign-off), Yosys with
-read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts
+read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
 in `$FLOW_HOME/platforms/asap7`, read where it is installed. `make model` also needs Debian's rumur.
 
 ## Repository
@@ -71,10 +95,11 @@ in `$FLOW_HOME/platforms/asap7`, read where it is installed. `make model` also n
 |---|---|
 | `rtl/` | the RTL, one module per file |
 | `tb/` | the testbench, its reference model, and the SRAM simulation model |
+| `tb/gate/` | the gate-level scan flush and reset tests, and the script that writes cell models from the kit's Liberty |
 | `model/` | Murphi models of the message protocol and of the reorder unit's slot pipeline |
 | `constraints/` | SDC for the modes func and shift |
-| `flow/` | the Tcl flow: common procedures, block settings, synthesis, floorplan, power grid, placement |
+| `flow/` | the Tcl flow: common procedures, block settings, and one script for each stage from synthesis to the hand-off views |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table and a record of each run that decided something |
-| `scripts/`, `tests/cases/` | the project's own floorplan check and its bad input |
+| `scripts/`, `tests/cases/` | the project's own floorplan, clock and cell checks, and the bad inputs of every check |
