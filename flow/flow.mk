@@ -22,7 +22,8 @@ pdn_inputs := $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
 global_place_inputs := $(FLOW_BUILD)/pdn.odb flow/global_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 place_inputs := $(FLOW_BUILD)/global_place.odb flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 cts_inputs := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-route_inputs := $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+global_route_inputs := $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+route_inputs := $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETTINGS)
 finish_inputs := $(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_SETTINGS)
 
 $(FLOW_BUILD)/%.md5: FORCE
@@ -35,7 +36,8 @@ $(FLOW_BUILD)/pdn.md5: $(FLOW_BUILD)/floorplan.odb
 $(FLOW_BUILD)/global_place.md5: $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/place.md5: $(FLOW_BUILD)/global_place.odb
 $(FLOW_BUILD)/cts.md5: $(FLOW_BUILD)/place.odb
-$(FLOW_BUILD)/route.md5: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/global_route.md5: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/route.md5: $(FLOW_BUILD)/global_route.odb
 $(FLOW_BUILD)/finish.md5: $(FLOW_BUILD)/route.odb
 
 # Runs one stage with its log and wall time; on failure the log's tail is shown.
@@ -64,6 +66,9 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.md5
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.md5
 	$(call flow_run,cts,openroad -no_init -exit flow/cts.tcl)
 
+$(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.md5
+	$(call flow_run,global_route,openroad -no_init -exit flow/global_route.tcl)
+
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.md5
 	$(call flow_run,route,openroad -no_init -exit flow/route.tcl)
 
@@ -84,6 +89,7 @@ pdn: $(FLOW_BUILD)/pdn.odb
 global_place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
+global_route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
 finish: $(FLOW_BUILD)/final.odb
 picture: doc/$(FLOW_DESIGN)_place.png
@@ -98,7 +104,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 
 FORCE:
-.PHONY: FORCE synth floorplan pdn global_place place cts route finish picture check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan pdn global_place place cts global_route route finish picture check-floorplan check-floorplan-bad
 # Hand-off views of the final design: a session for each corner's Liberty model and SPEF, then one for each mode's
 # constraints on the typical SPEF, the func one with the abstract and the netlist.
 FLOW_VIEWS := $(FLOW_BUILD)/views
