@@ -1530,6 +1530,7 @@ module noc_slice_tb;
     bit previous;
     int first;
     int last;
+    int final_grant;
     apb_write(GROUP_LIMIT, 32'(limit), 1'b0);
     set_hold(channel, 1'b1, 1'b1, 1'b0, 1'b0);
     clear_log();
@@ -1551,9 +1552,19 @@ module noc_slice_tb;
       pattern = {pattern, model.log_write[index] ? "W" : "R"};
     $display("grouping limit %0d: %s", limit, pattern);
 
-    // runs inside the stream, away from its start and end
+    // Runs inside the stream, away from its start and end. The end is brought forward to the last grant of the first
+    // port to run out of either direction, because the queue then refills more slowly than it is granted.
     first = 16;
     last = model.log_cycle.size() - 16;
+    for (int port = 0; port < 4; port++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        final_grant = 0;
+        for (int index = 0; index < model.log_cycle.size(); index++)
+          if (model.log_port[index] == port && int'(model.log_write[index]) == direction)
+            final_grant = index;
+        last = (final_grant < last) ? final_grant : last;
+      end
+    end
     shortest = 1000;
     longest = 0;
     run = 0;
@@ -1571,8 +1582,93 @@ module noc_slice_tb;
       end
     end
     $display("grouping limit %0d: runs %0d to %0d", limit, shortest, longest);
+    if (longest == 0)
+      fail($sformatf("grouping limit %0d: no run of one direction ended inside the stream", limit));
     if (shortest < limit)
       fail($sformatf("grouping limit %0d: a run of only %0d grants of one direction", limit, shortest));
+
+    // With a limit above the 8 entries of one direction, those queued when a run starts are all granted before it
+    // reaches the limit, and every later one entered behind the other direction's oldest. The run then ends there.
+    if (limit > 8 && longest > limit)
+      fail($sformatf("grouping limit %0d: a run of %0d grants of one direction while the other waited", limit,
+                     longest));
+  endtask
+
+  // A read run passes the limit while the AW output is held, then both outputs are held for some idle cycles. Idle
+  // cycles do not end a run, so once both outputs open, the writes queued before every read must go first, for
+  // exactly the limit. The grant register and the two outputs still hold up to five granted entries, three of one
+  // direction at most, and these may reach the pins first.
+  task automatic long_run_round(int channel, int limit, int round);
+    int waited;
+    int release_index;
+    int reads_ahead;
+    int write_run;
+    int run;
+    string pattern;
+    apb_write(GROUP_LIMIT, 32'(limit), 1'b0);
+    set_hold(channel, 1'b0, 1'b1, 1'b0, 1'b0);
+    clear_log();
+    model.log_enable = 1'b1;
+
+    // writes first, then a long queue of reads
+    for (int port = 0; port < 4; port++) begin
+      /* verilator unroll_disable */
+      for (int count = 0; count < 6; count++)
+        push_write(port, 6'd1, on_channel(pages[port] + 40'(round * 8192 + 4096 + count * 128), channel), 4'd0, 4'd8,
+                   0);
+    end
+    wait_cycles(40);
+    for (int port = 0; port < 4; port++) begin
+      /* verilator unroll_disable */
+      for (int count = 0; count < 8; count++)
+        push_read(port, 6'd1, on_channel(pages[port] + 40'(round * 8192 + count * 128), channel), 4'd0, 4'd8);
+    end
+    waited = 0;
+    while (model.log_cycle.size() < limit + 2 && waited < 400) begin
+      @(posedge noc_clk);
+      waited++;
+    end
+
+    // idle cycles inside the run, then both outputs open at once
+    set_hold(channel, 1'b1, 1'b1, 1'b0, 1'b0);
+    wait_cycles(20);
+    release_index = model.log_cycle.size();
+    set_hold(channel, 1'b0, 1'b0, 1'b0, 1'b0);
+    drain("long run", 4000);
+    model.log_enable = 1'b0;
+
+    // reads that reach the pins before the first write run of the limit's length
+    pattern = "";
+    reads_ahead = 0;
+    write_run = 0;
+    run = 0;
+    for (int index = 0; index < model.log_cycle.size(); index++) begin
+      pattern = {pattern, (index == release_index) ? "|" : "", model.log_write[index] ? "W" : "R"};
+      if (index < release_index || write_run > 0)
+        continue;
+      if (model.log_write[index]) begin
+        run++;
+      end else if (run >= limit) begin
+        write_run = run;
+      end else begin
+        reads_ahead++;
+        run = 0;
+      end
+    end
+    if (write_run == 0 && run >= limit)
+      write_run = run;
+    $display("long run, limit %0d on channel %0d: %s", limit, channel, pattern);
+    $display("long run, limit %0d on channel %0d: %0d reads before %0d writes after the release", limit, channel,
+             reads_ahead, write_run);
+    if (release_index < limit + 2)
+      fail($sformatf("long run on channel %0d: only %0d reads granted before the idle cycles", channel, release_index));
+    if (write_run == 0)
+      fail($sformatf("long run on channel %0d: no run of %0d writes after the release", channel, limit));
+    else if (reads_ahead > 3)
+      fail($sformatf("long run on channel %0d: %0d reads after the release went ahead of older writes, limit %0d",
+                     channel, reads_ahead, limit));
+    else if (write_run > limit + 5 - reads_ahead)
+      fail($sformatf("long run on channel %0d: a run of %0d writes, limit %0d", channel, write_run, limit));
   endtask
 
   // a class 0 write overtaken by class 2 writes of its own port, whose slots are reused meanwhile
@@ -1699,6 +1795,10 @@ module noc_slice_tb;
     group_round(0, 2, 7);
     group_round(1, 4, 8);
     group_round(0, 6, 9);
+    group_round(1, 12, 14);
+    group_round(0, 10, 15);
+    long_run_round(1, 12, 16);
+    long_run_round(0, 9, 17);
     mixed_round(0, 12);
     mixed_round(1, 13);
     apb_write(GROUP_LIMIT, 32'd8, 1'b0);
@@ -1707,12 +1807,69 @@ module noc_slice_tb;
 
   // two synchronizer stages from the pin, two more at each unit, then the first edge with ready high
   localparam int RESET_ACCEPT_EDGE = 5;
+  localparam int LATENCY_LIMIT = 8;
+  localparam int APB_ACCESS_CYCLES = 5;
+
+  // Releases noc_rst_n and presents a read and a write from the first edge after the rise. Their masters insert no
+  // gap, so the edge of each handshake is fixed by the slice alone.
+  task automatic first_transfer(string what, int accept_edge, int read_port, int read_channel, int write_port,
+                                int write_channel, output int accepted);
+    master_setting_t read_setting;
+    master_setting_t write_setting;
+    int release_edge;
+    int read_baseline;
+    int write_baseline;
+    int read_edge;
+    int write_edge;
+    int latency [4];
+    string names [4];
+    int waited;
+    names = '{"AR request", "R response", "AW request", "B response"};
+    read_setting = master_setting[read_port];
+    write_setting = master_setting[write_port];
+    read_baseline = master_count[read_port].r_last_count;
+    write_baseline = master_count[write_port].b_count;
+    noc_reset_release();
+    release_edge = now;
+    master_setting[read_port].ar_gap_percent = 0;
+    master_setting[write_port].aw_gap_percent = 0;
+    master_setting[write_port].w_gap_percent = 0;
+    push_read(read_port, 6'd1, on_channel(pages[read_port], read_channel), 4'd0, 4'd0);
+    push_write(write_port, 6'd1, on_channel(pages[write_port], write_channel), 4'd0, 4'd0, 0);
+
+    // nothing else is in flight, so each stage is measured without contention
+    waited = 0;
+    while ((master_count[read_port].r_last_count == read_baseline ||
+            master_count[write_port].b_count == write_baseline) && waited < 300) begin
+      @(posedge noc_clk);
+      waited++;
+    end
+    master_setting[read_port] = read_setting;
+    master_setting[write_port] = write_setting;
+    if (waited >= 300) begin
+      fail($sformatf("%s: first read or write after release did not complete in 300 cycles", what));
+      accepted = 0;
+      return;
+    end
+    read_edge = ar_handshake[read_port] - release_edge;
+    write_edge = aw_handshake[write_port] - release_edge;
+    accepted = (read_edge > write_edge) ? read_edge : write_edge;
+    latency = '{ar_rise[read_channel] - ar_handshake[read_port], r_rise[read_port] - r_handshake[read_channel],
+                aw_rise[write_channel] - aw_handshake[write_port], b_rise[write_port] - b_handshake[write_channel]};
+    $display("%s: AR taken at edge %0d and AW at edge %0d after release, latency AR %0d R %0d AW %0d B %0d", what,
+             read_edge, write_edge, latency[0], latency[1], latency[2], latency[3]);
+    if (read_edge != accept_edge || write_edge != accept_edge)
+      fail($sformatf("%s: the first AR was taken at edge %0d and AW at edge %0d after release, not %0d", what,
+                     read_edge, write_edge, accept_edge));
+    for (int index = 0; index < 4; index++)
+      if (latency[index] <= 0 || latency[index] > LATENCY_LIMIT)
+        fail($sformatf("%s: %s latency of the first transfer %0d cycles, limit %0d", what, names[index],
+                       latency[index], LATENCY_LIMIT));
+  endtask
 
   // noc_rst_n alone in mid-traffic, then apb_rst_n alone in mid-access
   task automatic test_reset(int seed);
-    int release_edge;
-    int read_edges;
-    int write_edges;
+    int accepted;
     logic [31:0] value;
     bit error;
     int waited;
@@ -1738,17 +1895,8 @@ module noc_slice_tb;
     wait_cycles(4);
     apb_write(QOS_HIGH, 32'd5, 1'b1);
     wait_cycles(4);
-    noc_reset_release();
-    release_edge = now;
-    push_read(0, 6'd1, on_channel(pages[0], 0), 4'd0, 4'd0);
-    push_write(1, 6'd1, on_channel(pages[1], 1), 4'd0, 4'd0, 0);
-    wait_cycles(12);
-    read_edges = ar_handshake[0] - release_edge;
-    write_edges = aw_handshake[1] - release_edge;
-    $display("FIGURE reset_first_accept_edge %0d", (read_edges > write_edges) ? read_edges : write_edges);
-    if (read_edges != RESET_ACCEPT_EDGE || write_edges != RESET_ACCEPT_EDGE)
-      fail($sformatf("after noc_rst_n release the first AR was taken at edge %0d and AW at edge %0d, not %0d",
-                     read_edges, write_edges, RESET_ACCEPT_EDGE));
+    first_transfer("after noc_rst_n", RESET_ACCEPT_EDGE, 0, 0, 1, 1, accepted);
+    $display("FIGURE reset_first_accept_edge %0d", accepted);
     drain("first transfer after reset", 500);
     repeat (6) @(posedge apb_clk);
     expect_reset_values();
@@ -1759,17 +1907,8 @@ module noc_slice_tb;
     noc_reset_assert();
     test_mode = 1'b1;
     wait_cycles(4);
-    noc_reset_release();
-    release_edge = now;
-    push_read(2, 6'd1, on_channel(pages[2], 1), 4'd0, 4'd0);
-    push_write(3, 6'd1, on_channel(pages[3], 0), 4'd0, 4'd0, 0);
-    wait_cycles(8);
+    first_transfer("test mode", 2, 2, 1, 3, 0, accepted);
     test_mode = 1'b0;
-    read_edges = ar_handshake[2] - release_edge;
-    write_edges = aw_handshake[3] - release_edge;
-    if (read_edges != 2 || write_edges != 2)
-      fail($sformatf("test mode: the first AR was taken at edge %0d and AW at edge %0d after release, not 2", read_edges,
-                     write_edges));
     drain("first transfer in test mode", 500);
     random_traffic(20, 50, 4, 8, 15);
     drain("traffic after noc reset", 8000);
@@ -1805,6 +1944,9 @@ module noc_slice_tb;
       fail($sformatf("first APB access after apb_rst_n: done %0d pslverr %0d data %h", apb.done, apb.error,
                      apb.read_data));
     $display("FIGURE apb_first_access_cycles %0d", apb.wait_cycles);
+    if (apb.done && apb.wait_cycles > APB_ACCESS_CYCLES)
+      fail($sformatf("first APB access after apb_rst_n took %0d access cycles, not at most %0d", apb.wait_cycles,
+                     APB_ACCESS_CYCLES));
     @(posedge apb_clk);
     apb_access(1'b0, QOS_MID, 32'd0, value, error);
     if (error || (value != 32'd5 && value != 32'd7))
