@@ -88,6 +88,7 @@ proc feeding_register {iterm} {
 }
 
 set leaves {}
+set sram_clock_count 0
 foreach net [$block getNets] {
   if {[string match clknet_leaf_* [$net getName]]} {
     foreach iterm [$net getITerms] {
@@ -142,8 +143,34 @@ foreach pin $sram_clock_pins {
   }
   puts [format "%s/%s on %s, %.1f ps from its registers' %.1f ps" [[$iterm getInst] getName] \
     [[$iterm getMTerm] getName] [$best getName] $best_offset $target]
-  $iterm connect $best
+
+  # A leaf net that also reaches an SRAM up to 30 um away breaks the clock slew limit at its pin. The pin gets a
+  # buffer of its own beside it instead, fed from the leaf buffer's input, so that it sits at the leaf's level.
+  set leaf_buffer ""
+  foreach other [$best getITerms] {
+    if {[$other isOutputSignal]} {
+      set leaf_buffer [$other getInst]
+    }
+  }
+  set sram [$iterm getInst]
+  set name "sram_clock_[incr sram_clock_count]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] $name]
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [$sram getBBox]
+  set halo [expr {int(1.5 * [$block getDefUnits])}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set buffer_x [expr {[$box xMin] - $halo - [[$buffer getMaster] getWidth]}]
+  } else {
+    set buffer_x [expr {[$box xMax] + $halo}]
+  }
+  $buffer setLocation $buffer_x [expr {$y - [[$buffer getMaster] getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
 }
+global_connect
 set cells_tree [llength [$block getInsts]]
 write_stage cts_tree
 

@@ -71,6 +71,20 @@ slew violations                            59
 run time (min)                             33
 =========================================  ===========
 
+Routing
+-------
+
+Global routing on M2 to M7, with the kit's adjustment of 0.25 on every layer, left no overflow and used 25% of the
+resources (39% on M2 and M3, 1% on M7) for 1.43 m of wire on 151,705 nets. On the routed estimate setup stood at
+-61.5 ps at SS and hold at -21.1 ps at FF, and hold repair to the 5 ps margin added 412 buffers. A first version of
+the stage also repaired setup and hold toward a 20 ps margin and ran for 40 minutes in hold repair while the worst
+hold slack stood at +2.3 ps; it was stopped and the margin set to the tree's.
+
+Detailed routing did not finish. Pin access took about 10 minutes. In the first pass of the router, on 8 threads,
+memory grew from 4.5 GB to 20 to 23 GB at a tenth of the nets and 36 GB at a fifth, with and without the maze log,
+against 47 GB in the machine. Both runs were stopped before the memory ran out. A run on 4 threads was started to see
+whether the growth follows the thread count.
+
 What failed or went unchecked
 -----------------------------
 
