@@ -16,27 +16,16 @@ set_dont_use $dont_use
 
 # global route
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
-pin_access
 tee -file $build_dir/reports/route_global.txt \
   [list global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose]
 
-# Hold is repaired on the routed estimate where it fails, with scan_en free as at the tree and the same margin.
-# Setup is not repaired here: on this design a pass at this stage ran for most of an hour.
 estimate_parasitics -global_routing
-set setup_slack [sta::worst_slack -scene $slow_corner -max]
-set hold_slack [sta::worst_slack -scene $fast_corner -min]
-puts [format "global route: setup %.1f ps at %s, hold %.1f ps at %s" $setup_slack $slow_corner $hold_slack \
-  $fast_corner]
-if {$hold_slack < 0} {
-  global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin 5 -verbose
-  set_case_analysis 0 [get_ports scan_en]
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
-  estimate_parasitics -global_routing
-}
+puts [format "global route: setup %.1f ps at %s, hold %.1f ps at %s, %d setup and %d hold failures" \
+  [sta::worst_slack -scene $slow_corner -max] $slow_corner [sta::worst_slack -scene $fast_corner -min] $fast_corner \
+  [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+
+# No repair here. Hold repair on the routed estimate stalled on a shift path 4 ps short, adding a buffer a pass
+# without gain until it was stopped, and setup repair ran for most of an hour. Both are left to the routed ECO.
 tee -file $build_dir/reports/route_global_timing.txt [list report_checks -path_delay max -scenes $slow_corner \
   -group_path_count 5 -digits 1]
 tee -append -file $build_dir/reports/route_global_timing.txt [list report_checks -path_delay min \
