@@ -32,6 +32,7 @@ if {$floating > 0} {
 
 write_stage final
 write_def $build_dir/final.def
+save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/final.png
 
 # netlist without fill and taps
 set physical {}

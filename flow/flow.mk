@@ -69,8 +69,13 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.md5
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.md5
 	$(call flow_run,global_route,openroad -no_init -exit flow/global_route.tcl)
 
+# The router runs on jemalloc where it is installed (Debian's libjemalloc2). With glibc's allocator its memory grew
+# past 36 GB within a fifth of the first pass on 8 threads, and with glibc held to two arenas pin access ran at a
+# third of its speed.
+ROUTE_ALLOCATOR := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.md5
-	$(call flow_run,route,openroad -no_init -exit flow/route.tcl)
+	$(call flow_run,route,env $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) openroad -no_init -exit flow/route.tcl)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.md5
 	$(call flow_run,finish,openroad -no_init -exit flow/finish.tcl)
@@ -79,9 +84,11 @@ $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds: $(FLOW_BU
 
 $(FLOW_BUILD)/place.png: $(FLOW_BUILD)/place.odb
 
-# the picture for the README, in 16 colours to stay small (ImageMagick, outside CI)
-doc/$(FLOW_DESIGN)_place.png: $(FLOW_BUILD)/place.png
+# the pictures for the README, in 16 colours to stay small (ImageMagick, outside CI)
+doc/$(FLOW_DESIGN)_%.png: $(FLOW_BUILD)/%.png
 	convert $< -resize 720x -colors 16 $@
+
+$(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
@@ -93,6 +100,7 @@ global_route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
 finish: $(FLOW_BUILD)/final.odb
 picture: doc/$(FLOW_DESIGN)_place.png
+final_picture: doc/$(FLOW_DESIGN)_final.png
 
 # floorplan and scan targets of the placed design, and the same check seen to fail on a damaged copy
 check-floorplan: $(FLOW_BUILD)/place.odb
@@ -104,7 +112,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 
 FORCE:
-.PHONY: FORCE synth floorplan pdn global_place place cts global_route route finish picture check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan pdn global_place place cts global_route route finish picture final_picture check-floorplan check-floorplan-bad
 # Hand-off views of the final design: a session for each corner's Liberty model and SPEF, then one for each mode's
 # constraints on the typical SPEF, the func one with the abstract and the netlist.
 FLOW_VIEWS := $(FLOW_BUILD)/views
