@@ -8,6 +8,7 @@ r04,a8ea109,placement,225.6x248.2,43.6,131942,-81.1,-2.3,-18.0,,,20199,CI run fr
 r05a,7d76d23,placement,225.6x248.2,49.9,131942,-143.4,-35.5,-4.3,,,23727,r04 netlist with scan flops; flow of 7d76d23
 r05b,7d76d23,clock tree,225.6x248.2,,,-24.8,-0.17,-4.9,,,,same; estimated parasitics; 9119 tree and 7655 hold buffers
 r06,a39952f,placement,243.0x267.3,43.9,134369,-39.2,-0.45,-5.3,,,24306,CI run from a clean clone; pipelined RTL, new outline
-r07a,2665c7f,placement,243.0x267.3,43.9,136329,-53.2,-1.62,-5.0,,,24295,RTL a39952f from a clean build; see r07
-r07b,2665c7f,clock tree,243.0x267.3,,,-35.8,-0.16,-25.0,,,,same; estimated parasitics; 9571 tree and 7941 hold buffers
-r07c,2665c7f,global route,243.0x267.3,,,-72.9,,-26.6,0,,,same; global-route estimate; no repair at this stage
+r07a,4342d1c,placement,243.0x267.3,43.9,136329,-53.2,-1.62,-5.0,,,24295,RTL a39952f from a clean build; see r07
+r07b,4342d1c,clock tree,243.0x267.3,,,-35.8,-0.16,-25.0,,,,same; estimated parasitics; 9571 tree and 7941 hold buffers
+r07c,4342d1c,global route,243.0x267.3,,,-72.9,,-26.6,0,,,same; global-route estimate; no repair at this stage
+r07d,0130179,detailed route,243.0x267.3,,,,,,,25663,,stopped at about 70% of the first pass; violations counted at 60%; see r07

@@ -11,53 +11,56 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 
 ## Status
 
-The base revision is taken through placement in CI and meets this stage's timing bar there. A first pass of the
-back end (scan, clock tree and routing) is under way on the netlist of the previous revision (runs/r05). Nothing is signed off: the full sign-off run has not
-been made. The figures of the RTL, synthesis and placement come from one `make ci` run on a clean clone of commit
-a39952f (runs/r06). Its floorplan check failed on the depth of the scan_en buffers and was run again on the same
-build with the check's fix of the next commits, and passed. The clock tree figures come from run r05 (the r04
-netlist with the flow of commit 7d76d23), as marked. Later commits change the route stage, the floorplan check,
-documents and records only.
+The base revision is taken through placement in CI, where it meets this stage's timing bar, and through the clock
+tree and global routing in run r07. Detailed routing has not finished, so there is no routed database, GDS or
+full sign-off run yet, and nothing is signed off. The RTL is not frozen.
+
+The figures of the RTL and of placement come from one `make ci` run on a clean clone of commit a39952f (runs/r06),
+whose floorplan check was run again with its fix of commit e0b70b4 and passed. The bench, coverage and mutant
+figures come from commit 3b289fd (runs/v02). The clock tree and global routing figures come from run r07 (RTL of
+a39952f, flow of commit 4342d1c, one clean build on 8 threads). Later commits change the router's allocator, the
+finish stage's picture, documents and records.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| read beats per kcycle, four ports | at least 1950 | 2034 | bench, test=workload |
+| read beats per kcycle, four ports | at least 1950 | 2034 (1948 to 2043 over seeds 1 to 12) | bench, test=workload (v02) |
 | write beats per kcycle, four ports | at least 1950 | 1995 | bench, test=workload |
 | mixed beats per kcycle | at least 3900 | 4001 | bench, test=workload |
 | request latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
 | response latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
-| coverage, lines and branches | at least 90% | 99.8% and 99.8% | signoff coverage |
-| mutants caught, all and control | 85% and 70% | 96.7% and 85% | signoff mutants |
-| cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 134,369 | synthesis, CI |
+| coverage, lines and branches | at least 90% | 99.8% and 99.8% | signoff coverage (v02) |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% | signoff mutants (v02) |
+| cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 134,369 | synthesis, CI (r06) and r07 |
 | starting utilization | 44% | 43.9% in a 243.0 x 267.3 um core, with the scan flops | placement, CI (r06) |
-| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -39.2 ps, TNS -0.45 ns | placement, CI (r06) |
-| port registers around the mean clock arrival | within 47 ps at every corner | 37.6 ps at SS, 24.8 at FF | clock tree, r05 |
-| clock pin slew at TT | at most 60 ps | 107 ps at an SRAM clock pin | project's clock check on an r05 tree |
-| setup and hold at SS and FF, routed | 0 | not run (after the tree: -24.8 ps setup, -4.9 ps hold, estimated) | r05 |
+| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -39.2 ps, TNS -0.45 ns (r07: -53.2 ps) | placement, CI (r06) |
+| port registers around the mean clock arrival | within 47.2 ps at every corner | 44.6 ps at SS, 33.3 at TT, 26.7 at FF | project's clock check, r07 tree |
+| clock pin slew at TT | at most 60 ps | 51.6 ps | project's clock check, r07 tree |
+| setup and hold at SS and FF, routed | 0 | not routed; after the tree -35.8 ps setup and -25.0 ps hold (estimated), at global route -72.9 and -26.6 | r07 |
 | SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | flow settings |
 | static IR drop per rail | at most 3% | not run | |
 | DRC, LVS | clean | not run | |
 
-Closed: the function, the bench goals, coverage and mutants, the early sign-off checks and the floorplan targets at
-placement. Open:
+Closed: the function, the bench goals on the sign-off seed, coverage and mutants, the early sign-off checks, the
+floorplan targets at placement, and the clock tree targets (slew and port registers) on the r07 tree. On a netlist
+written from that tree, the sign-off command's size, structure and crossings checks passed. Open:
 
+- Detailed routing. The router's memory rises to about 41 GB in each batch of its first pass on 8 threads and falls
+  back after it, so it fits the 47 GB machine with nothing else large beside it. Its first pass takes about 90
+  minutes (r07). The full sign-off run, GDS, IR drop, DRC and LVS wait on it.
+- Setup at global route misses by 72.9 ps, with 608 failing endpoints, and hold by 26.6 ps with 431. The worst
+  paths are the port's registered conflict flag and egress 1's data-lane valid into the SRAM write data. Nothing is
+  repaired after the tree yet; the repair is planned as a scripted ECO on the routed database, and the conflict
+  flag may still call for an RTL change before the freeze.
+- The SRAM clock pins arrive 32 ps before their registers' mean at SS, and up to 116 ps before the farthest one.
+- The scan_in ports miss hold into the first flop of their chain by up to 25 ps after the tree.
 - The synthesized design has 134,369 cells, 2.7 times the planned 50,000 (runs/r01 has the count by unit). It is
   within the sign-off bar of 1.5 times the locked 100,000.
-- 50 endpoints still fail setup at placement (worst -39.2 ps, within this stage's bar), all in the port's
-  allocation stage and the reorder unit's slot pick (runs/r06).
-- The first routing run (r05) is in progress. The full sign-off run, IR drop, DRC and LVS have not been made, and
-  the RTL is not frozen.
-- The SRAM clock pins, hung on register leaf nets, exceed the clock slew limit at TT.
 - Placement repair buffers scan_en, with its 41,000 loads, in chains up to 94 buffers deep; its delay in shift has
   not been checked, and a tree of its own is the likely fix.
-- Four mutants survive, one of them new in the QoS arbiter's run counter (bit 3 of the previous run is never
-  checked by a run of eight or more grants); runs/v01 gives the reasons for the other three.
-- The read figure depends on the bench's random seed. Over seeds 1 to 12 of the workload run, on this RTL without the
-  port's registered conflict flag, it averaged 1989 beats per kcycle, and one seed gave 1948, below the goal of
-  1950. Only the default seed is a sign-off run.
-- test=reset expects the first AW and AR at an exact edge while its masters leave random gaps, so a change that
-  shifts the random stream can fail it without a fault in the design. The bench is not yet changed.
-- `make ci` takes about an hour here, most of it timing-driven global placement, against an aim of 20 minutes.
+- Three mutants survive, each with its reason in runs/v01.
+- The read figure depends on the bench's random seed, and seed 12 gives 1948, below the goal of 1950 (runs/v02).
+  Only the default seed is a sign-off run.
+- `make ci` takes about 70 minutes here, most of it timing-driven global placement, against an aim of 20 minutes.
 
 ## Building and testing
 
@@ -80,14 +83,15 @@ Other targets:
 | `make check-clock`, `check-cells` | the project's clock tree check (slew, port registers against the mean arrival, at SS, TT and FF) and cell check (utilization, SLVT share); each `-bad` target shows it failing on a damaged copy |
 | `make scan-sim`, `reset-sim` | the scan flush of all 17 chains of the final netlist (Verilator) and the four-state reset test (Icarus); each `-bad` target shows it failing on a broken netlist |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make picture` | the README picture from the placed design (needs ImageMagick) |
+| `make picture`, `final_picture` | the README picture from the placed or the finished design (needs ImageMagick) |
 | `make model` | the two Murphi models in `model/` (outside CI, about five minutes) |
 
 ## Tools
 
 The project needs the installed sign-off command `signoff` (its verdict is the project's sign-off), Yosys with
 read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME/platforms/asap7`, read where it is installed. `make model` also needs Debian's rumur.
+in `$FLOW_HOME/platforms/asap7`, read where it is installed. `make model` also needs Debian's rumur. The route stage
+runs OpenROAD on Debian's jemalloc (libjemalloc2) where it is installed.
 
 ## Repository
 
