@@ -25,6 +25,11 @@ failing endpoints                          50              110
 The worst path now runs from egress 0's data lane flop (data_lane[451], six loads on the QN of an SDFHx1) through
 the lane select into the SRAM write-data register (-53.2 ps). The port's conflict flag follows at -47.5 ps.
 
+The CI run of commit 0130179 (r08 in the run table), on the same RTL, placed at -64.6 ps with a TNS of -1.53 ns and
+46 failing endpoints. Its worst path runs from reorder 2's rd_alloc_ready into port 2's conflict vector
+(conflict[0][31], ten cells deep). Over the three builds of this RTL the placed WNS lies between -39.2 and -64.6 ps,
+against the bar of -47 ps, and the port's conflict logic is among the worst paths in each.
+
 Clock tree
 ----------
 
@@ -107,6 +112,15 @@ With glibc's allocator held to two arenas (MALLOC_ARENA_MAX=2), pin access ran a
 the CPU time in the kernel. The stage now preloads Debian's jemalloc where it is installed. That gave pin access
 its full speed, and memory returned between batches as shown above.
 
+Scan and reset on the tree's netlist
+------------------------------------
+
+A netlist written from the tree stage (with its 7,941 hold buffers) passed the scan flush of make scan-sim: every one
+of the 17 chains (2,508 or 2,509 flops on noc_clk, 59 on apb_clk) shifted its pattern through with no mismatch. With
+one SI pin moved to another chain the flush failed, as it must (chain 5 shortened to 2,210 flops, 413 mismatches,
+999 flops outside every chain). The four-state reset test of make reset-sim found no unknown control output, and
+failed on the copy with one valid flop's reset cut (s0_bvalid unknown). The Verilator build took 11 minutes.
+
 What failed or went unchecked
 -----------------------------
 
@@ -115,5 +129,4 @@ What failed or went unchecked
   planned for both.
 - The port's conflict flag is the worst path at every stage from the tree on, and may call for an RTL change before
   the freeze.
-- The scan flush and the reset test were not run on this netlist.
 - The SLVT share is 0%, because the flow offers RVT and LVT only.

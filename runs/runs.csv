@@ -12,3 +12,4 @@ r07a,4342d1c,placement,243.0x267.3,43.9,136329,-53.2,-1.62,-5.0,,,24295,RTL a399
 r07b,4342d1c,clock tree,243.0x267.3,,,-35.8,-0.16,-25.0,,,,same; estimated parasitics; 9571 tree and 7941 hold buffers
 r07c,4342d1c,global route,243.0x267.3,,,-72.9,,-26.6,0,,,same; global-route estimate; no repair at this stage
 r07d,0130179,detailed route,243.0x267.3,,,,,,,25663,,stopped at about 70% of the first pass; violations counted at 60%; see r07
+r08,0130179,placement,243.0x267.3,43.9,136257,-64.6,-1.53,-5.2,,,24291,CI run from a clean clone; same RTL as r06 and r07; conflict vector worst

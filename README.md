@@ -11,28 +11,29 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 
 ## Status
 
-The base revision is taken through placement in CI, where it meets this stage's timing bar, and through the clock
-tree and global routing in run r07. Detailed routing has not finished, so there is no routed database, GDS or
-full sign-off run yet, and nothing is signed off. The RTL is not frozen.
+The base revision is taken through placement in CI and through the clock tree and global routing in run r07.
+Detailed routing has not finished, so there is no routed database, GDS or full sign-off run yet, and nothing is
+signed off. The RTL is not frozen. The placed setup WNS of one RTL varies between builds, because Yosys names its
+cells differently from run to run: -39.2 ps (r06), -53.2 ps (r07) and -64.6 ps (CI of 0130179), against this
+stage's bar of -47 ps. The port's conflict logic is among the worst paths in each.
 
-The figures of the RTL and of placement come from one `make ci` run on a clean clone of commit a39952f (runs/r06),
-whose floorplan check was run again with its fix of commit e0b70b4 and passed. The bench, coverage and mutant
-figures come from commit 3b289fd (runs/v02). The clock tree and global routing figures come from run r07 (RTL of
-a39952f, flow of commit 4342d1c, one clean build on 8 threads). Later commits change the router's allocator, the
-finish stage's picture, documents and records.
+The figures of the RTL, the bench, coverage, mutants and placement come from one `make ci` run on a clean clone of
+commit 0130179, which passed in 65 minutes. The clock tree and global routing figures come from run r07 (RTL of
+a39952f, the same as 0130179's, with the flow of commit 4342d1c, one clean build on 8 threads). Later commits change
+documents and records only.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| read beats per kcycle, four ports | at least 1950 | 2034 (1948 to 2043 over seeds 1 to 12) | bench, test=workload (v02) |
+| read beats per kcycle, four ports | at least 1950 | 2034 (1948 to 2043 over seeds 1 to 12, runs/v02) | bench, test=workload |
 | write beats per kcycle, four ports | at least 1950 | 1995 | bench, test=workload |
 | mixed beats per kcycle | at least 3900 | 4001 | bench, test=workload |
 | request latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
 | response latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
-| coverage, lines and branches | at least 90% | 99.8% and 99.8% | signoff coverage (v02) |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% | signoff mutants (v02) |
-| cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 134,369 | synthesis, CI (r06) and r07 |
-| starting utilization | 44% | 43.9% in a 243.0 x 267.3 um core, with the scan flops | placement, CI (r06) |
-| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -39.2 ps, TNS -0.45 ns (r07: -53.2 ps) | placement, CI (r06) |
+| coverage, lines and branches | at least 90% | 99.8% and 99.8% | signoff coverage |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% | signoff mutants |
+| cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 134,369 | synthesis |
+| starting utilization | 44% | 43.9% in a 243.0 x 267.3 um core, with the scan flops | placement |
+| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -64.6 ps, TNS -1.53 ns, 46 endpoints (r06 -39.2, r07 -53.2) | placement |
 | port registers around the mean clock arrival | within 47.2 ps at every corner | 44.6 ps at SS, 33.3 at TT, 26.7 at FF | project's clock check, r07 tree |
 | clock pin slew at TT | at most 60 ps | 51.6 ps | project's clock check, r07 tree |
 | setup and hold at SS and FF, routed | 0 | not routed; after the tree -35.8 ps setup and -25.0 ps hold (estimated), at global route -72.9 and -26.6 | r07 |
@@ -42,11 +43,14 @@ finish stage's picture, documents and records.
 
 Closed: the function, the bench goals on the sign-off seed, coverage and mutants, the early sign-off checks, the
 floorplan targets at placement, and the clock tree targets (slew and port registers) on the r07 tree. On a netlist
-written from that tree, the sign-off command's size, structure and crossings checks passed. Open:
+written from that tree, the sign-off command's size, structure and crossings checks passed, the scan flush passed
+all 17 chains, and the four-state reset test found no unknown control output. Open:
 
 - Detailed routing. The router's memory rises to about 41 GB in each batch of its first pass on 8 threads and falls
   back after it, so it fits the 47 GB machine with nothing else large beside it. Its first pass takes about 90
   minutes (r07). The full sign-off run, GDS, IR drop, DRC and LVS wait on it.
+- Placed timing misses this stage's bar of -47 ps on two of three builds of the same RTL. The paths that miss are
+  the port's conflict vector and its registered flag (the same-line compare of the head against 32 table entries).
 - Setup at global route misses by 72.9 ps, with 608 failing endpoints, and hold by 26.6 ps with 431. The worst
   paths are the port's registered conflict flag and egress 1's data-lane valid into the SRAM write data. Nothing is
   repaired after the tree yet; the repair is planned as a scripted ECO on the routed database, and the conflict
