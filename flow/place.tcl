@@ -56,6 +56,11 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 write_stage repair_design
 
+# setup repair on the placement estimate
+# Without it the placed WNS of one RTL ranged from -39 to -65 ps over three builds, set by the port's conflict
+# flag and egress data lane. With it one such build came to -2.9 ps for 6 buffers and 18 resized cells.
+repair_timing -setup -verbose
+
 # legal placement
 detailed_placement
 optimize_mirroring

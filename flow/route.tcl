@@ -10,8 +10,8 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_rout
 
 # detailed route
 # The maze log is left off. The first run, with it on, grew by 13 GB for every tenth of its first pass and was
-# stopped short of the machine's memory.
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+# stopped short of the machine's memory. The passes are capped so that the stage ends within a working day.
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 24 -verbose 1
 write_stage route
 set route_seconds [expr {[clock seconds] - $start}]
 
