@@ -3,8 +3,13 @@ source flow/noc_slice/setup.tcl
 set_thread_count $threads
 file mkdir $build_dir/reports
 
+# The routed ECO's database, or another stage's by FINISH_STAGE (route, to finish without the ECO).
+set stage eco
+if {[info exists ::env(FINISH_STAGE)]} {
+  set stage $::env(FINISH_STAGE)
+}
 read_kit $slow_corner $flavours $macros
-read_db $build_dir/route.odb
+read_db $build_dir/$stage.odb
 set block [ord::get_db_block]
 
 # fill every gap, taps stay
@@ -32,6 +37,7 @@ if {$floating > 0} {
 
 write_stage final
 write_def $build_dir/final.def
+set ::env(QT_QPA_PLATFORM) offscreen
 save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} $build_dir/final.png
 
 # netlist without fill and taps

@@ -24,7 +24,10 @@ place_inputs := $(FLOW_BUILD)/global_place.odb flow/place.tcl flow/scan.tcl flow
 cts_inputs := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 global_route_inputs := $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 route_inputs := $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETTINGS)
-finish_inputs := $(FLOW_BUILD)/route.odb flow/finish.tcl $(FLOW_SETTINGS)
+eco_inputs := $(FLOW_BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+# FINISH_FROM=route finishes the routed database without the ECO
+FINISH_FROM ?= eco
+finish_inputs := $(FLOW_BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_SETTINGS)
 
 $(FLOW_BUILD)/%.md5: FORCE
 	@mkdir -p $(FLOW_LOGS)
@@ -38,7 +41,8 @@ $(FLOW_BUILD)/place.md5: $(FLOW_BUILD)/global_place.odb
 $(FLOW_BUILD)/cts.md5: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/global_route.md5: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/route.md5: $(FLOW_BUILD)/global_route.odb
-$(FLOW_BUILD)/finish.md5: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/eco.md5: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/finish.md5: $(FLOW_BUILD)/$(FINISH_FROM).odb
 
 # Runs one stage with its log and wall time; on failure the log's tail is shown.
 define flow_run
@@ -74,11 +78,19 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.md5
 # third of its speed.
 ROUTE_ALLOCATOR := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
+# ROUTE_PASSES=N stops the router after N passes. It is not part of the stage's stamp, so a change of it alone
+# starts nothing.
+
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.md5
-	$(call flow_run,route,env $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) openroad -no_init -exit flow/route.tcl)
+	$(call flow_run,route,env $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) $(if $(ROUTE_PASSES),ROUTE_PASSES=$(ROUTE_PASSES)) openroad -no_init -exit flow/route.tcl)
+
+# repair on the routed database: extraction in a session of its own, then the repair and its routing
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.md5
+	$(call flow_run,extract,env EXTRACT_STAGE=route openroad -no_init -exit flow/extract.tcl)
+	$(call flow_run,eco,env $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) openroad -no_init -exit flow/eco.tcl)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.md5
-	$(call flow_run,finish,openroad -no_init -exit flow/finish.tcl)
+	$(call flow_run,finish,env FINISH_STAGE=$(FINISH_FROM) openroad -no_init -exit flow/finish.tcl)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb
 
@@ -98,6 +110,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb
 picture: doc/$(FLOW_DESIGN)_place.png
 final_picture: doc/$(FLOW_DESIGN)_final.png
@@ -112,7 +125,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 
 FORCE:
-.PHONY: FORCE synth floorplan pdn global_place place cts global_route route finish picture final_picture check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan pdn global_place place cts global_route route eco finish picture final_picture check-floorplan check-floorplan-bad
 # Hand-off views of the final design: a session for each corner's Liberty model and SPEF, then one for each mode's
 # constraints on the typical SPEF, the func one with the abstract and the netlist.
 FLOW_VIEWS := $(FLOW_BUILD)/views

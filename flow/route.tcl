@@ -10,8 +10,13 @@ set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_rout
 
 # detailed route
 # The maze log is left off. The first run, with it on, grew by 13 GB for every tenth of its first pass and was
-# stopped short of the machine's memory. The passes are capped so that the stage ends within a working day.
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 24 -verbose 1
+# stopped short of the machine's memory. The router's first three passes each reroute every net, about 100 minutes
+# apiece on 8 threads here, so ROUTE_PASSES can stop it early and leave the violations of the last pass.
+set passes 64
+if {[info exists ::env(ROUTE_PASSES)]} {
+  set passes $::env(ROUTE_PASSES)
+}
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
 write_stage route
 set route_seconds [expr {[clock seconds] - $start}]
 
