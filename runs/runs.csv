@@ -13,3 +13,5 @@ r07b,4342d1c,clock tree,243.0x267.3,,,-35.8,-0.16,-25.0,,,,same; estimated paras
 r07c,4342d1c,global route,243.0x267.3,,,-72.9,,-26.6,0,,,same; global-route estimate; no repair at this stage
 r07d,0130179,detailed route,243.0x267.3,,,,,,,25663,,stopped at about 70% of the first pass; violations counted at 60%; see r07
 r08,0130179,placement,243.0x267.3,43.9,136257,-64.6,-1.53,-5.2,,,24291,CI run from a clean clone; same RTL as r06 and r07; conflict vector worst
+r09a,c374e93,placement,243.0x267.3,43.9,136333,-2.9,-0.003,-5.0,,,24295,r07 global placement through the place stage with setup repair (4 threads); see r09
+r09b,e961f0d,detailed route,243.0x267.3,,,,,,,33777,,first pass of r07's global route (ROUTE_PASSES=1); out of memory at 46.7 GiB past 90%; violations counted at 90%; see r09
