@@ -36,4 +36,4 @@ Survivors that remain, and why no valid test reaches them:
 
 On a second draw (`--seed 2`) the "all" figure was 25 of 30. Those survivors were aging of one queue entry as the
 older side of a comparison, one tag-predecessor encoding, a ready bit and a reset stage that change only timing,
-and the two above. They are left for the next round of tests.
+and the two above. runs/v03 has the tests that followed, and the second draw's figures on the RTL of 577c76b.

@@ -1044,6 +1044,7 @@ module noc_slice_tb;
   // slots, tags, write slots and queue entries used up, then recovered
   task automatic test_exhaust(int seed);
     int waited;
+    bit more_pairs;
     quiet_setup();
     new_pages(seed);
 
@@ -1141,6 +1142,19 @@ module noc_slice_tb;
     /* verilator unroll_disable */
     for (int slot = 0; slot < 23; slot++)
       slot_round(slot);
+    /* verilator unroll_disable */
+    for (int tag = 0; tag < 32; tag++)
+      tag_free_round(tag);
+    /* verilator unroll_disable */
+    more_pairs = 1'b1;
+    for (int round = 0; round < 200 && more_pairs; round++)
+      tag_pair_round(round, more_pairs);
+    /* verilator unroll_disable */
+    for (int tag = 2; tag < 32; tag++)
+      tag_claim_round(tag);
+    /* verilator unroll_disable */
+    for (int round = 0; round < 4; round++)
+      b_hold_round(round);
 
     // all recovered
     set_controller(0, 0, 30, 0, 30, 100, 0, 1'b0);
@@ -1328,6 +1342,221 @@ module noc_slice_tb;
     drain("slot round", 2000);
     for (int index = 0; index < 2; index++)
       controller_setting[index].return_order = RETURN_RANDOM;
+  endtask
+
+  // until every port has seen the given number of B since its baseline
+  task automatic wait_b_count(string what, int baseline [4], int gained, int limit);
+    int waited;
+    bit reached;
+    waited = 0;
+    reached = 1'b0;
+    while (!reached && waited < limit) begin
+      @(posedge noc_clk);
+      waited++;
+      reached = 1'b1;
+      for (int port = 0; port < 4; port++)
+        if (master_count[port].b_count - baseline[port] < gained)
+          reached = 1'b0;
+    end
+    if (!reached)
+      fail($sformatf("%s: ports have %0d %0d %0d %0d B of %0d", what, master_count[0].b_count - baseline[0],
+                     master_count[1].b_count - baseline[1], master_count[2].b_count - baseline[2],
+                     master_count[3].b_count - baseline[3], gained));
+  endtask
+
+  // Every tag but the given one waits for a B held on channel 0, so the next write can only take that tag. The tag
+  // is then taken again by a write whose B is held, and a later write of the same ID must wait for it.
+  task automatic tag_free_round(int tag);
+    int expected [4];
+    int baseline [4];
+    logic [39:0] base;
+    for (int port = 0; port < 4; port++) begin
+      expected[port] = 32;
+      baseline[port] = master_count[port].b_count;
+    end
+    for (int channel = 0; channel < 2; channel++)
+      controller_setting[channel].hold_b = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      base = pages[port] + 40'(tag * 8192);
+      /* verilator unroll_disable */
+      for (int count = 0; count < 32; count++)
+        push_write(port, (count == tag) ? 6'd40 : 6'(count), on_channel(base + 40'(count * 128), int'(count == tag)),
+                   4'd0, 4'd0, 0);
+    end
+    wait_downstream("free tag", 1'b1, expected);
+
+    // the only free tag
+    controller_setting[1].hold_b = 1'b0;
+    wait_b_count("free tag", baseline, 1, 400);
+    for (int port = 0; port < 4; port++)
+      push_write(port, 6'd41, on_channel(pages[port] + 40'(tag * 8192 + 4096), 1), 4'd0, 4'd0, 0);
+    wait_b_count($sformatf("write on tag %0d, the only free one", tag), baseline, 2, 400);
+
+    // same-ID successor of that tag
+    controller_setting[1].hold_b = 1'b1;
+    for (int port = 0; port < 4; port++)
+      push_write(port, 6'd40, on_channel(pages[port] + 40'(tag * 8192 + 4224), 1), 4'd0, 4'd0, 0);
+    wait_downstream("free tag", 1'b1, expected);
+    controller_setting[0].hold_b = 1'b0;
+    wait_b_count("free tag", baseline, 33, 400);
+    for (int port = 0; port < 4; port++)
+      push_write(port, 6'd40, on_channel(pages[port] + 40'(tag * 8192 + 4352), 0), 4'd0, 4'd0, 0);
+    wait_cycles(80);
+    for (int port = 0; port < 4; port++)
+      if (master_count[port].b_count - baseline[port] != 33)
+        fail($sformatf("port %0d: B of a write returned ahead of the one on tag %0d, its same-ID predecessor", port,
+                       tag));
+    controller_setting[1].hold_b = 1'b0;
+    drain("free tag", 2000);
+  endtask
+
+  // same-ID pairs of write tags, by earlier and later tag, not yet tried
+  bit pair_tried [32][32];
+
+  function automatic bit one_bit_apart(int first, int second);
+    logic [4:0] difference;
+    difference = 5'(first) ^ 5'(second);
+    return difference != 0 && (difference & (difference - 5'd1)) == 0;
+  endfunction
+
+  // A pair is only added when no tag of another pair is one bit away from its earlier tag, and the other way round.
+  // A successor that took a wrong predecessor then follows a filler, which returns early, or a free tag.
+  function automatic int choose_tag_pairs(ref int earlier [8], ref int later [8]);
+    int count;
+    bit used [32];
+    bit clash;
+    count = 0;
+    for (int tag = 0; tag < 32; tag++)
+      used[tag] = 1'b0;
+    for (int second = 1; second < 32 && count < 8; second++) begin
+      for (int first = 0; first < second && count < 8; first++) begin
+        if (pair_tried[first][second] || used[first] || used[second])
+          continue;
+        clash = 1'b0;
+        for (int index = 0; index < count; index++)
+          if (one_bit_apart(earlier[index], first) || one_bit_apart(earlier[index], second) ||
+              one_bit_apart(first, later[index]))
+            clash = 1'b1;
+        if (clash)
+          continue;
+        earlier[count] = first;
+        later[count] = second;
+        used[first] = 1'b1;
+        used[second] = 1'b1;
+        pair_tried[first][second] = 1'b1;
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Each pair shares an ID, the earlier tag's B held on channel 1 and the later one's returning on channel 0 with
+  // every filler. The later tag must not release its B until the earlier one has.
+  task automatic tag_pair_round(int round, output bit more);
+    int earlier [8];
+    int later [8];
+    int count;
+    int top;
+    int fillers;
+    int pair;
+    int expected [4];
+    int baseline [4];
+    count = choose_tag_pairs(earlier, later);
+    more = count > 0;
+    if (count == 0)
+      return;
+    top = 0;
+    for (int index = 0; index < count; index++)
+      top = (later[index] > top) ? later[index] : top;
+    fillers = top + 1 - 2 * count;
+    for (int port = 0; port < 4; port++) begin
+      expected[port] = top + 1;
+      baseline[port] = master_count[port].b_count;
+    end
+    for (int channel = 0; channel < 2; channel++)
+      controller_setting[channel].hold_b = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      /* verilator unroll_disable */
+      for (int tag = 0; tag <= top; tag++) begin
+        pair = -1;
+        for (int index = 0; index < count; index++)
+          if (earlier[index] == tag || later[index] == tag)
+            pair = index;
+        push_write(port, (pair < 0) ? 6'(tag) : 6'(48 + pair),
+                   on_channel(pages[port] + 40'(round * 8192 + tag * 128), int'(pair >= 0 && earlier[pair] == tag)),
+                   4'd0, 4'd0, 0);
+      end
+    end
+    wait_downstream("tag pairs", 1'b1, expected);
+    controller_setting[0].hold_b = 1'b0;
+    wait_b_count("tag pairs", baseline, fillers, 400);
+    wait_cycles(40);
+    for (int port = 0; port < 4; port++)
+      if (master_count[port].b_count - baseline[port] != fillers)
+        fail($sformatf("tag pairs, round %0d: port %0d released a B ahead of its same-ID predecessor", round, port));
+    controller_setting[1].hold_b = 1'b0;
+    drain("tag pairs", 2000);
+  endtask
+
+  // A write waits on a same-beat write of tag 0 while the lowest free tag is the given one, and then leaves on a
+  // lower tag. A third write to that beat must not wait for the given tag.
+  task automatic tag_claim_round(int tag);
+    int expected [4];
+    int baseline [4];
+    logic [39:0] line;
+    for (int port = 0; port < 4; port++) begin
+      expected[port] = tag;
+      baseline[port] = master_count[port].b_count;
+    end
+    for (int channel = 0; channel < 2; channel++)
+      controller_setting[channel].hold_b = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      line = on_channel(pages[port + 4] + 40'(tag * 8192 + 4096), 1);
+      push_write(port, 6'd42, line, 4'd0, 4'd0, 0);
+      /* verilator unroll_disable */
+      for (int count = 1; count < tag; count++)
+        push_write(port, 6'(count), on_channel(pages[port + 4] + 40'(tag * 8192 + count * 128), 0), 4'd0, 4'd0, 0);
+      push_write(port, 6'd43, line, 4'd0, 4'd0, 0);
+    end
+    wait_downstream("claimed tag", 1'b1, expected);
+    wait_cycles(20);
+    controller_setting[0].hold_b = 1'b0;
+    wait_b_count("claimed tag", baseline, tag - 1, 400);
+    controller_setting[1].hold_b = 1'b0;
+    wait_b_count("claimed tag", baseline, tag + 1, 400);
+    for (int port = 0; port < 4; port++)
+      push_write(port, 6'd44, on_channel(pages[port + 4] + 40'(tag * 8192 + 4096), 1), 4'd0, 4'd0, 0);
+    wait_b_count($sformatf("write held after tag %0d was offered and not taken", tag), baseline, tag + 2, 400);
+    drain("claimed tag", 2000);
+  endtask
+
+  // Every port's B are released while its master refuses them, so they back up into the reorder unit's spares.
+  task automatic b_hold_round(int round);
+    int expected [4];
+    int baseline [4];
+    for (int port = 0; port < 4; port++) begin
+      expected[port] = 12;
+      baseline[port] = master_count[port].b_count;
+      master_setting[port].bready_percent = 0;
+    end
+    for (int channel = 0; channel < 2; channel++)
+      controller_setting[channel].hold_b = 1'b1;
+    for (int port = 0; port < 4; port++) begin
+      /* verilator unroll_disable */
+      for (int count = 0; count < 12; count++)
+        push_write(port, 6'(16 + count), on_channel(pages[port] + 40'(round * 8192 + count * 128), count % 2), 4'd0,
+                   4'd0, 0);
+    end
+    wait_downstream("B held at the master", 1'b1, expected);
+    for (int channel = 0; channel < 2; channel++)
+      controller_setting[channel].hold_b = 1'b0;
+    wait_cycles(60);
+    for (int port = 0; port < 4; port++)
+      master_setting[port].bready_percent = (port == round % 4) ? 100 : 30;
+    wait_b_count("B held at the master", baseline, 12, 600);
+    for (int port = 0; port < 4; port++)
+      master_setting[port].bready_percent = 100;
+    drain("B held at the master", 2000);
   endtask
 
   // error responses from the controllers
@@ -1770,6 +1999,64 @@ module noc_slice_tb;
                      channel, last_cycle - release_cycle));
   endtask
 
+  // header lane of a port at an egress: the outer row, the own row, or the cross link
+  function automatic int lane_at(int port, int channel);
+    if (port == ((channel == 0) ? 0 : 3))
+      return 0;
+    return (port == channel + 1) ? 1 : 2;
+  endfunction
+
+  // request latency of the read of one port to the given address, from the request log
+  function automatic int logged_latency(int port, logic [39:0] addr);
+    for (int index = 0; index < model.log_cycle.size(); index++)
+      if (!model.log_write[index] && model.log_port[index] == port && model.log_addr[index] == addr)
+        return model.log_cycle[index] - 1 - ar_handshake[port];
+    return -1;
+  endfunction
+
+  task automatic lone_read(int channel, int port, int round, output int latency);
+    logic [39:0] addr;
+    addr = on_channel(pages[port] + 40'(round * 8192 + 6144), channel);
+    clear_log();
+    model.log_enable = 1'b1;
+    push_read(port, 6'd3, addr, 4'd0, 4'd0);
+    drain("lone read", 400);
+    model.log_enable = 1'b0;
+    latency = logged_latency(port, addr);
+  endtask
+
+  // Requests of a lower class, from the ports of the other two lanes, are granted one per cycle when a read of a
+  // higher class reaches the queue. It must win in its first cycle there, so it keeps the latency of a lone read.
+  task automatic class_entry_round(int channel, int port, logic [3:0] qos_new, logic [3:0] qos_waiting, int delay,
+                                   int round, int idle_latency);
+    logic [39:0] addr;
+    int latency;
+    set_hold(channel, 1'b1, 1'b1, 1'b0, 1'b0);
+    for (int other = 0; other < 4; other++) begin
+      if (lane_at(other, channel) == lane_at(port, channel))
+        continue;
+      /* verilator unroll_disable */
+      for (int count = 0; count < 4; count++) begin
+        push_read(other, 6'd1, on_channel(pages[other] + 40'(round * 8192 + count * 128), channel), 4'd0, qos_waiting);
+        push_write(other, 6'd1, on_channel(pages[other] + 40'(round * 8192 + 4096 + count * 128), channel), 4'd0,
+                   qos_waiting, 0);
+      end
+    end
+    wait_cycles(40);
+    clear_log();
+    model.log_enable = 1'b1;
+    set_hold(channel, 1'b0, 1'b0, 1'b0, 1'b0);
+    wait_cycles(delay);
+    addr = on_channel(pages[port] + 40'(round * 8192 + 6144), channel);
+    push_read(port, 6'd3, addr, 4'd0, qos_new);
+    drain("class at entry", 1000);
+    model.log_enable = 1'b0;
+    latency = logged_latency(port, addr);
+    if (latency != idle_latency)
+      fail($sformatf("class at entry, channel %0d port %0d qos %0d over qos %0d, %0d cycles after the release: latency %0d, %0d when idle",
+                     channel, port, qos_new, qos_waiting, delay, latency, idle_latency));
+  endtask
+
   task automatic test_qos(int seed);
     quiet_setup();
     new_pages(seed);
@@ -1801,6 +2088,21 @@ module noc_slice_tb;
     long_run_round(0, 9, 17);
     mixed_round(0, 12);
     mixed_round(1, 13);
+
+    // class of a request in its first cycle in the queue
+    apb_write(AGE_LIMIT, 32'd255, 1'b0);
+    apb_write(GROUP_LIMIT, 32'd8, 1'b0);
+    /* verilator unroll_disable */
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int port = 0; port < 4; port++) begin
+        int idle_latency;
+        lone_read(channel, port, 20, idle_latency);
+        for (int delay = 0; delay < 5; delay++) begin
+          class_entry_round(channel, port, 4'd8, 4'd3, delay, 21 + delay, idle_latency);
+          class_entry_round(channel, port, 4'd13, 4'd5, delay, 26 + delay, idle_latency);
+        end
+      end
+    end
     apb_write(GROUP_LIMIT, 32'd8, 1'b0);
     finish_test("qos");
   endtask
@@ -2112,7 +2414,7 @@ module noc_slice_tb;
         test_sameline(seed);
       end
       "exhaust": begin
-        watchdog_limit = 30000;
+        watchdog_limit = 100000;
         test_exhaust(seed);
       end
       "errors": begin

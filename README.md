@@ -66,7 +66,8 @@ database with fill (r09), size, structure, equiv, crossings, gatesim, placement,
   within the sign-off bar of 1.5 times the locked 100,000.
 - Placement repair buffers scan_en, with its 41,000 loads, in chains up to 94 buffers deep; its delay in shift has
   not been checked, and a tree of its own is the likely fix.
-- Three mutants survive, each with its reason in runs/v01.
+- Three mutants survive, each with its reason in runs/v01. A second draw (`--seed 2`) catches 28 of 30 and 18 of
+  20, and one of its survivors, the age bit of one pair of queue entries, waits for a test (runs/v03).
 - The read figure depends on the bench's random seed, and seed 12 gives 1948, below the goal of 1950 (runs/v02).
   Only the default seed is a sign-off run.
 - `make ci` takes about 70 minutes here, most of it timing-driven global placement, against an aim of 20 minutes.
