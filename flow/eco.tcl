@@ -50,6 +50,47 @@ foreach net [$block getNets] {
   }
 }
 
+# ECO_MOVES=vt_swap repairs setup by threshold flavour only. The kit's R and L cells differ in their implant
+# obstructions alone (the LEFs differ in no other line), so a swap moves no pin and the routed wires stay as they
+# are: no legalization and no routing follow, and any other change stops the stage.
+if {[info exists ::env(ECO_MOVES)]} {
+  repair_timing -setup -setup_margin 5 -sequence $::env(ECO_MOVES) -skip_last_gasp -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+  set swapped 0
+  set count 0
+  foreach inst [$block getInsts] {
+    incr count
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      error "eco: $name is new, and a flavour swap adds no cell"
+    }
+    lassign [dict get $cells_before $name] master x y orient
+    set now [[$inst getMaster] getName]
+    if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      error "eco: $name moved"
+    }
+    if {$now ne $master} {
+      if {[regsub {_[RL]$} $now {}] ne [regsub {_[RL]$} $master {}]} {
+        error "eco: $name went from $master to $now, which is more than a flavour swap"
+      }
+      incr swapped
+    }
+  }
+  if {$count != [dict size $cells_before]} {
+    error "eco: [expr {[dict size $cells_before] - $count}] cells removed"
+  }
+  puts "eco: $swapped cells swapped to another flavour, no wire changed"
+  write_stage eco
+  file copy -force $build_dir/route.spef $build_dir/eco.spef
+  report_slack "eco"
+  tee -file $build_dir/reports/eco_timing.txt [list report_checks -path_delay max -scenes $slow_corner \
+    -group_path_count 10 -fields {fanout cap slew} -digits 1]
+  tee -append -file $build_dir/reports/eco_timing.txt [list report_checks -path_delay min -scenes $fast_corner \
+    -group_path_count 10 -digits 1]
+  puts "eco [expr {([clock seconds] - $start) / 60}] min"
+  exit
+}
+
 # repair on the routed parasitics
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]

@@ -1,5 +1,10 @@
 source flow/common.tcl
 source flow/noc_slice/setup.tcl
+# ROUTE_THREADS sets the router's own thread count. The router holds its memory for a whole batch of workers,
+# whatever the number of threads, so more threads cost no more memory here.
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set threads $::env(ROUTE_THREADS)
+}
 set_thread_count $threads
 file mkdir $build_dir/reports
 set start [clock seconds]
@@ -16,11 +21,54 @@ set passes 64
 if {[info exists ::env(ROUTE_PASSES)]} {
   set passes $::env(ROUTE_PASSES)
 }
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
+# ROUTE_DEADLINE (seconds since 1970) runs the router's own schedule one pass at a time, and starts no pass that the
+# last one's length says would end after the deadline. The passes are those of the router's schedule (FlexDR.cpp,
+# strategy(): size, offset, maze iterations, DRC cost, marker cost, fixed-shape cost, marker decay, rip-up mode
+# 0 DRC, 1 ALL, 2 NEAR-DRC, follow guide), with its route-shape cost of 8 and marker cost of 32. The pass count
+# that ran is printed, so that ROUTE_PASSES can repeat the run without a deadline.
+set schedule {
+  {7  0 3 8  0  8 0.95 1 1}
+  {7 -2 3 8  8  8 0.95 1 1}
+  {7 -5 3 8  8  8 0.95 1 1}
+  {7  0 8 8 32 16 0.95 0 0}
+  {7 -1 8 8 32 16 0.95 0 0}
+  {7 -2 8 8 32 16 0.95 0 0}
+  {7 -3 8 8 32 16 0.95 0 0}
+  {7 -4 8 8 32 16 0.95 0 0}
+  {7 -5 8 8 32 16 0.95 0 0}
+  {7 -6 8 8 32 16 0.95 0 0}
+}
+if {[info exists ::env(ROUTE_DEADLINE)]} {
+  set deadline $::env(ROUTE_DEADLINE)
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 -single_step_dr
+  set ran 0
+  set last 0
+  foreach step [lrange $schedule 0 [expr {$passes - 1}]] {
+    set now [clock seconds]
+    if {$ran > 0 && $now + $last > $deadline} {
+      puts "route: pass [expr {$ran + 1}] not started, since the last one took [expr {$last / 60}] min and the deadline is [expr {($deadline - $now) / 60}] min away"
+      break
+    }
+    drt::step_dr {*}$step
+    set last [expr {[clock seconds] - $now}]
+    incr ran
+    set left [drt::detailed_route_num_drvs]
+    puts "route: pass $ran took [expr {$last / 60}] min and left $left violations"
+    if {$left == 0} {
+      break
+    }
+  }
+  drt::step_end
+  puts "route: $ran passes ran (ROUTE_PASSES=$ran repeats this run without a deadline)"
+} else {
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
+}
 write_stage route
 set route_seconds [expr {[clock seconds] - $start}]
 
 # violations left by the router, by type
+# The router's report lists at most 10,000 markers of a type, so a larger count is cut there. The table that
+# the router prints at the end of each pass has the full counts.
 set violations {}
 set drc [open $build_dir/reports/route_drc.rpt]
 while {[gets $drc line] >= 0} {
