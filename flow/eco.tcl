@@ -11,7 +11,6 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
 set_kit_rc
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set_dont_use $dont_use
 set block [ord::get_db_block]
 
@@ -53,9 +52,35 @@ foreach net [$block getNets] {
 # ECO_MOVES=vt_swap repairs setup by threshold flavour only. The kit's R and L cells differ in their implant
 # obstructions alone (the LEFs differ in no other line), so a swap moves no pin and the routed wires stay as they
 # are: no legalization and no routing follow, and any other change stops the stage.
+# The swaps are made here rather than by repair_timing, whose swaps crash on a routed database in the global
+# router's callback (signal 11 in addDirtyNet, with or without an incremental global route around them). Each
+# round takes every R cell on the failing paths to its L twin, until no path is within 5 ps of failing.
 if {[info exists ::env(ECO_MOVES)]} {
-  repair_timing -setup -setup_margin 5 -sequence $::env(ECO_MOVES) -skip_last_gasp -skip_pin_swap \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -verbose
+  for {set round 1} {$round <= 10} {incr round} {
+    set swaps 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+                        -slack_max 5 -scenes $slow_corner] {
+      foreach pin [[$path_end path] pins] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set inst [$pin instance]
+        if {![regexp {^(.*)_R$} [get_property $inst ref_name] -> base]} {
+          continue
+        }
+        set twin [lindex [get_lib_cells */${base}_L] 0]
+        if {$twin ne ""} {
+          replace_cell $inst $twin
+          incr swaps
+        }
+      }
+    }
+    puts "eco: round $round swapped $swaps cells"
+    report_slack "eco round $round"
+    if {$swaps == 0} {
+      break
+    }
+  }
   set swapped 0
   set count 0
   foreach inst [$block getInsts] {
@@ -92,6 +117,7 @@ if {[info exists ::env(ECO_MOVES)]} {
 }
 
 # repair on the routed parasitics
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design

@@ -87,10 +87,12 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.md5
 
 # repair on the routed database: extraction in a session of its own, then the repair and its routing
 # ECO_MOVES=vt_swap repairs setup by threshold flavour alone and leaves the wires (flow/eco.tcl). It is not part of
-# the stage's stamp.
+# the stage's stamp. The ECO runs on glibc's allocator: on jemalloc, a session that read r10's routed database
+# crashed in the global router on a power via, and another wrote a database whose power wiring had lost a quarter
+# of its DEF lines and whose bounding box reached 1.1 m.
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.md5
 	$(call flow_run,extract,env EXTRACT_STAGE=route openroad -no_init -exit flow/extract.tcl)
-	$(call flow_run,eco,env $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) $(if $(ECO_MOVES),ECO_MOVES=$(ECO_MOVES)) openroad -no_init -exit flow/eco.tcl)
+	$(call flow_run,eco,env $(if $(ECO_MOVES),ECO_MOVES=$(ECO_MOVES)) openroad -no_init -exit flow/eco.tcl)
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/finish.md5
 	$(call flow_run,finish,env FINISH_STAGE=$(FINISH_FROM) openroad -no_init -exit flow/finish.tcl)
