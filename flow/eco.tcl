@@ -52,9 +52,10 @@ foreach net [$block getNets] {
 # ECO_MOVES=vt_swap repairs setup by threshold flavour only. The kit's R and L cells differ in their implant
 # obstructions alone (the LEFs differ in no other line), so a swap moves no pin and the routed wires stay as they
 # are: no legalization and no routing follow, and any other change stops the stage.
-# The swaps are made here rather than by repair_timing, whose swaps crash on a routed database in the global
-# router's callback (signal 11 in addDirtyNet, with or without an incremental global route around them). Each
-# round takes every R cell on the failing paths to its L twin, until no path is within 5 ps of failing.
+# The swaps are made here rather than by repair_timing, whose swaps crashed on r10's routed database in the global
+# router's callback (signal 11 in addDirtyNet). Those sessions ran on jemalloc, which the stage no longer uses, and
+# repair_timing has not been tried since. Each round takes every R cell on the paths within 5 ps of failing to its
+# L twin, until a round finds none.
 if {[info exists ::env(ECO_MOVES)]} {
   for {set round 1} {$round <= 10} {incr round} {
     set swaps 0
