@@ -15,3 +15,5 @@ r07d,0130179,detailed route,243.0x267.3,,,,,,,25663,,stopped at about 70% of the
 r08,0130179,placement,243.0x267.3,43.9,136257,-64.6,-1.53,-5.2,,,24291,CI run from a clean clone; same RTL as r06 and r07; conflict vector worst
 r09a,c374e93,placement,243.0x267.3,43.9,136333,-2.9,-0.003,-5.0,,,24295,r07 global placement through the place stage with setup repair (4 threads); see r09
 r09b,e961f0d,detailed route,243.0x267.3,,,,,,,33777,,first pass of r07's global route (ROUTE_PASSES=1); out of memory at 46.7 GiB past 90%; violations counted at 90%; see r09
+r10a,0aff30c,detailed route,243.0x267.3,,,-60.1,-2.097,-18.7,,57655,,one pass on r07's global route (14 threads with a 64 GB swap file); timing from the full sign-off run; see r10
+r10b,22e548e,routed ECO,243.0x267.3,,,-2.9,-0.005,-18.2,,57655,,1763 R to L swaps with no wire changed; timing from the sign-off timing rerun; see r10
