@@ -79,8 +79,10 @@ final netlist, and placement, power, parasitics and corners passed on the routed
 - Shift-mode reset timing. The shift SDC bounds the path from noc_clk to the APB-side synchronizer of the noc_clk
   reset at 943 ps, and the bound also covers the noc_rst_n port with its 4.5 ns input delay (-4.19 ns on 8
   endpoints). Removal misses by 105 ps on 4 reset synchronizers, not yet traced.
-- Slew and port buffers. 47 pins exceed the 320 ps slew limit at SS, worst 1.28 ns at row 2's west reset gate, and
-  67 ports meet logic with no buffer. Neither has been traced yet.
+- Slew and port buffers. 47 pins exceed the 320 ps slew limit at SS, worst 1.28 ns, and all of them are loads of
+  the test_mode port. The flow's SDC holds test_mode by case analysis, so buffer_ports and repair_design leave its
+  net, which reaches every reset gate of the die, unbuffered. 67 ports meet logic with no buffer, which has not been
+  traced yet.
 - DRC. On 135 of the die's 675 windows the deck breaks 18 of the rules that it judges, with 595 markers, most of
   them M4 spacing and bends (M4.S.2 160, M4.AUX.3 121, M4.S.1 112) spread over the die where the router's first pass
   left them. The classes seen at the SRAM pins on the unrouted layout of r09 (M4.W.5, GCUT.AUX.1 and the markers
