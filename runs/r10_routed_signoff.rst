@@ -125,11 +125,13 @@ Slack at the corners, before the ECO:
 Hold also misses at SS and TT in both modes, by 12.9 and 16.7 ps on 1 and 7 endpoints. The setup figure agrees with
 the flow's own -60.1 ps on the router's extraction. The shift-mode recovery miss comes from the constraints: the
 shift SDC bounds the path from noc_clk to the APB-side synchronizer of the noc_clk reset at 943 ps, and that bound
-also covers the noc_rst_n port, whose input delay in shift is 4.5 ns of the 10 ns period. The removal misses have
-not been traced yet. Every pin over the slew limit (47 at SS, worst 1.28 ns) is a load of the test_mode port, an
-input of the reset gates in every row and egress. The flow's SDC holds test_mode at 0 by case analysis, and
-buffer_ports and repair_design skip a net held so, which leaves this die-wide net without a buffer. The 67 ports
-that meet logic with no buffer have not been traced.
+also covers the noc_rst_n port, whose input delay in shift is 4.5 ns of the 10 ns period. The removal misses come
+from noc_rst_n itself, which reaches the noc_clk reset synchronizers straight from its port, with a minimum input
+delay of 0 in shift, about 105 ps ahead of their clock and their removal time; no hold buffer has been placed on it.
+Every pin over the slew limit (47 at SS, worst 1.28 ns) is a load of the test_mode port, an input of the reset gates
+in every row and egress. The flow's SDC holds test_mode at 0 by case analysis, and buffer_ports and repair_design
+skip a net held so, which leaves this die-wide net without a buffer. The 67 ports that meet logic with no buffer
+have not been traced.
 
 The rtl check could not pair 1,260 flops of the final netlist with 1,440 RTL registers. Synthesis runs Yosys's
 memory_map on 168 unpacked arrays of the ports (64), reorder units (68) and egresses (36), and the flops it makes

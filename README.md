@@ -78,7 +78,8 @@ final netlist, and placement, power, parasitics and corners passed on the routed
   one, passes.
 - Shift-mode reset timing. The shift SDC bounds the path from noc_clk to the APB-side synchronizer of the noc_clk
   reset at 943 ps, and the bound also covers the noc_rst_n port with its 4.5 ns input delay (-4.19 ns on 8
-  endpoints). Removal misses by 105 ps on 4 reset synchronizers, not yet traced.
+  endpoints). Removal misses by 105 ps on 4 reset synchronizers, which noc_rst_n reaches straight from its
+  port with a minimum input delay of 0 in shift, ahead of their clock.
 - Slew and port buffers. 47 pins exceed the 320 ps slew limit at SS, worst 1.28 ns, and all of them are loads of
   the test_mode port. The flow's SDC holds test_mode by case analysis, so buffer_ports and repair_design leave its
   net, which reaches every reset gate of the die, unbuffered. 67 ports meet logic with no buffer, which has not been
