@@ -55,7 +55,7 @@ and sources of commit 0aff30c, on the routed layout before the ECO.
 | clock pin slew at TT | at most 60 ps | 51.6 ps | project's clock check, r07 tree |
 | SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | flow settings |
 | static IR drop per rail | at most 3% | not ended in the r10 sign-off run when these figures were taken | r10 sign-off run |
-| router violations | 0 | 57,655 after one pass (8,425 shorts) | r10 route |
+| router violations | 0 | 57,655 after one pass (8,821 shorts) | r10 route |
 | DRC | clean | 18 judged rules broken, 595 markers on 135 of 675 windows | r10 sign-off run |
 | LVS | clean | 3,983 shorts; the other 6 items pass | r10 sign-off run |
 
@@ -65,7 +65,7 @@ r10, lock, design, bench, coverage, mutants, gatesim, size, structure, equiv and
 final netlist, and placement, power, parasitics and corners passed on the routed layout. Open, each with its row in
 `signoff/pending` where the sign-off command judges it:
 
-- Routing. One pass of the router's schedule ran, and left 57,655 violations (8,425 shorts). The next two passes
+- Routing. One pass of the router's schedule ran, and left 57,655 violations (8,821 shorts). The next two passes
   reroute every net again, about two hours each here, before the passes that work on violations only, and the
   router runs here only with the swap file.
 - Setup. After the flavour-swap ECO, setup at SS misses by 2.9 ps on 3 endpoints, all from input ports (m0_awready
