@@ -133,12 +133,13 @@ in every row and egress. The flow's SDC holds test_mode at 0 by case analysis, a
 skip a net held so, which leaves this die-wide net without a buffer. The 67 ports that meet logic with no buffer
 have not been traced.
 
-The rtl check could not pair 1,260 flops of the final netlist with 1,440 RTL registers. Synthesis runs Yosys's
-memory_map on 168 unpacked arrays of the ports (64), reorder units (68) and egresses (36), and the flops it makes
-carry generated names (g_egress[0].u_egress._32552_ and so on). Every register whose next state reads one of them is
-left unproved, so 7,296 registers and the 40 SRAM write-address inputs fed by them are counted as differing. The
-equiv check, which proves the final netlist against the synthesized one, passes, so the layout keeps what synthesis
-made. A synthesis that keeps the names (no memory inference for these arrays) is the fix, and needs a new netlist.
+The rtl check could not pair 1,260 registers of the final netlist with 1,440 RTL registers, and left every register
+whose next state reads one of them unproved: 7,296 registers, and the 40 SRAM write-address inputs that they feed.
+The unpaired registers of the netlist carry generated names (g_egress[0].u_egress._32552_ and on), and the
+synthesized netlist holds 1,067 clock gates from Yosys's clockgate pass and 104 flops with such names. Syntheses of
+noc_port and noc_egress alone, through Yosys's synth and the flow's register naming, kept the names of their arrays'
+registers (4 and 28 flops without one), so the cause is not yet traced. The equiv check, which proves the final
+netlist against the synthesized one, passes, so the layout keeps what synthesis made.
 
 The DRC deck broke 18 of the rules it judges, with 595 markers on its 135 windows. The largest are M4 spacing and
 bends (M4.S.2 160, M4.AUX.3 121, M4.S.1 112), spread across the die where the router's pass left them, then V4 (100

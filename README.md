@@ -20,7 +20,7 @@ rtl, lvs, electrical and slack had failed. Their misses stand in `signoff/pendin
 
 RTL freeze is declared at commit a39952f, the last change to `rtl/`. The routed run called for no RTL change. After
 the routed ECO, setup at SS misses by 2.9 ps on 3 endpoints, all paths from input ports, and the other misses lie in
-routing, hold repair, the shift-mode constraints and the naming of synthesized registers. Later RTL changes need a
+routing, hold repair, the shift-mode constraints and the register pairing of the rtl check. Later RTL changes need a
 reason from a report, a review or a failing test. The outline is frozen at a 243.0 x 267.3 um core (1.1 tall to 1
 wide, 43.9% at placement) in a die of 245.7 x 270.0 um, 66,339 um2.
 
@@ -72,10 +72,11 @@ final netlist, and placement, power, parasitics and corners passed on the routed
   into a clock-gate enable, s0_rready into two reorder data registers). The flow's own timing read +5.3 ps there.
 - Hold. The routed layout misses hold by up to 18.7 ps at FF (192 endpoints in func), the worst from scan_in[2] into
   the first flop of its chain. No hold repair has run on it, because new buffers need the router.
-- The rtl check. Yosys's memory_map turns 168 arrays of the ports, reorder units and egresses into flops with
-  generated names, so 1,260 flops of the final netlist and 1,440 RTL registers have no partner, and 7,296 of 39,061
-  registers and 40 SRAM inputs stay unproved. The equiv check, which compares the final netlist with the synthesized
-  one, passes.
+- The rtl check. 1,440 RTL registers and 1,260 registers of the final netlist have no partner, and 7,296 of 39,061
+  registers and 40 SRAM inputs stay unproved. The netlist's unpaired registers carry generated names, and it holds
+  1,067 clock gates and 104 flops so named. Test syntheses of noc_port and noc_egress alone kept their arrays'
+  register names, so the cause is not yet traced. The equiv check, which compares the final netlist with the
+  synthesized one, passes.
 - Shift-mode reset timing. The shift SDC bounds the path from noc_clk to the APB-side synchronizer of the noc_clk
   reset at 943 ps, and the bound also covers the noc_rst_n port with its 4.5 ns input delay (-4.19 ns on 8
   endpoints). Removal misses by 105 ps on 4 reset synchronizers, which noc_rst_n reaches straight from its
