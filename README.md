@@ -59,11 +59,12 @@ and sources of commit 0aff30c, on the routed layout before the ECO.
 | DRC | clean | 18 judged rules broken, 595 markers on 135 of 675 windows | r10 sign-off run |
 | LVS | clean | 3,983 shorts; the other 6 items pass | r10 sign-off run |
 
-Closed: the function, the bench goals on the sign-off seed, coverage and mutants, the floorplan targets, the setup
-bar at placement, and the clock tree targets (slew and port registers) on the r07 tree. In the full sign-off run of
-r10, lock, design, bench, coverage, mutants, gatesim, size, structure, equiv and crossings passed on the RTL and the
-final netlist, and placement, power, parasitics and corners passed on the routed layout. Open, each with its row in
-`signoff/pending` where the sign-off command judges it:
+Closed: the function, the bench goals on the sign-off seed, coverage and mutants, the early sign-off checks, the
+floorplan targets, the setup bar at placement, and the clock tree targets (slew and port registers) on the r07 tree.
+On a netlist written from that tree, the scan flush passed all 17 chains and the four-state reset test found no
+unknown control output. In the full sign-off run of r10, lock, design, bench, coverage, mutants, gatesim, size,
+structure, equiv and crossings passed on the RTL and the final netlist, and placement, power, parasitics and corners
+passed on the routed layout. Open, each with its row in `signoff/pending` where the sign-off command judges it:
 
 - Routing. One pass of the router's schedule ran, and left 57,655 violations (8,821 shorts). The next two passes
   reroute every net again, about two hours each here, before the passes that work on violations only, and the
@@ -94,6 +95,8 @@ final netlist, and placement, power, parasitics and corners passed on the routed
   farthest one.
 - Placement repair buffers scan_en, with its 41,000 loads, in chains up to 94 buffers deep. A tree of its own is the
   likely fix.
+- The synthesized design has 134,369 cells, 2.7 times the planned 50,000 (runs/r01 has the count by unit). It is
+  within the sign-off bar of 1.5 times the locked 100,000.
 - On the default draw three mutants survive, each with its reason in runs/v01. The second draw (`--seed 2`) catches
   28 of 30 and 18 of 20, and one of its survivors, the age bit of one pair of queue entries, waits for a test
   (runs/v03).
