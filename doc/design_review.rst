@@ -5,7 +5,7 @@ Each row is a fault found by working a concrete case through the design before i
 were found in the first version of the design, and rows SR1 to SR4 in a second pass over the revised one. Row SY1
 was found at the first synthesis of the RTL. Bench
 runs are named by their test argument, model checks are run by make model, and routed results come from the first full
-sign-off run, r10, whose verdict is FAIL (runs/r10).
+sign-off run, r10, whose checks and misses so far are in runs/r10.
 
 .. list-table::
    :header-rows: 1
