@@ -14,7 +14,7 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 The base revision has been routed once, dirty. Run r10 took r07's global-route database through one pass of the
 detailed router, a flavour-swap ECO and the finish stage to GDS. The first full sign-off run, on the routed database
 before the ECO, had not ended when these figures were taken: its routing check reads the die in strips of about 35
-um on one thread, 20 to 40 minutes a strip. Nineteen checks had ended (and three had nothing to judge), and drc,
+um, one strip at a time, 20 to 40 minutes each. Nineteen checks had ended (and three had nothing to judge), and drc,
 rtl, lvs, electrical and slack had failed. Their misses stand in `signoff/pending`. The run has no verdict yet,
 `runs/signoff.csv` has not been written, and nothing is signed off.
 
