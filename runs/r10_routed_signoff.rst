@@ -78,7 +78,7 @@ commit 0aff30c:
 
     signoff run signoff/noc_slice.toml -j 12 --record --out build/signoff/noc_slice
 
-The run had not ended when this record was written, because the routing check reads the die in strips of about 35 um
+The run had not ended when this record was written, because the routing check reads the die in strips of about 35 um,
 one strip at a time, 20 to 40 minutes each, and had reached its fourth strip after two hours. So there is no verdict
 yet and runs/signoff.csv was not written. The checks that had ended (times are from the start of the run):
 
