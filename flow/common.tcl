@@ -8,6 +8,7 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tie_high {TIEHIx1_ASAP7_75t_R H}
 set tie_low {TIELOx1_ASAP7_75t_R L}
 set clock_gate ICGx1_ASAP7_75t_R
+set port_buffer BUFx4_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 
 # Liberty files of one corner (ss, tt or ff) for the given threshold flavours (R, L, SL). ABC crashes when the
@@ -91,4 +92,72 @@ proc check_constraints {} {
 proc write_stage {stage} {
   global build_dir
   write_db $build_dir/$stage.odb
+}
+
+# Puts a buffer between each port and the logic where the port's net reaches any cell that is not a buffer, and
+# returns how many it added. Clock ports, unread inputs and outputs driven only by tie cells are left as they are.
+# The buffer is built in the database (a new net on the logic's side), because insert_buffer moves every load of
+# an output's net behind the buffer, the port's neighbours too. It stands at the pin, and the next legalization
+# moves it into a row.
+proc buffer_bare_ports {master_name} {
+  global tie_high tie_low
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set core [$block getCoreArea]
+  set ties [list [lindex $tie_high 0] [lindex $tie_low 0]]
+  set added 0
+  set index 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set name [$bterm getName]
+    if {$name in {noc_clk apb_clk}} {
+      continue
+    }
+    set cells {}
+    foreach iterm [$net getITerms] {
+      lappend cells [[[$iterm getInst] getMaster] getName]
+    }
+    if {![llength $cells]} {
+      continue
+    }
+    set bare 0
+    foreach cell $cells {
+      if {![string match BUF* $cell] && $cell ni $ties} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    while {[$block findInst port_buffer_$index] ne "NULL"} {
+      incr index
+    }
+    set buffer [odb::dbInst_create $block $master port_buffer_$index]
+    set inner [odb::dbNet_create $block port_buffer_net_$index]
+    if {[$bterm getIoType] eq "INPUT"} {
+      # the port keeps its net and the buffer; every cell moves to the new net
+      foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      # the logic keeps its net; the port moves to the buffer's output
+      $bterm disconnect
+      $bterm connect $inner
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    }
+    set box [$bterm getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  return $added
 }

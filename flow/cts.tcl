@@ -179,19 +179,34 @@ set ::clock_tree_built 1
 load_mode $sdc_func
 tee -file $build_dir/reports/cts_tree.txt {source flow/clock_report.tcl}
 
-repair_timing -setup -verbose
+# A setup margin of 10 ps for routing: r10's routed setup at SS read 60 ps worse than its placement. Buffer
+# removal is left out, so that the port buffers stay.
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
 set cells_setup [llength [$block getInsts]]
 write_stage cts_setup
 
 # Repair skips a net under case analysis, so scan_en is freed for hold repair and the scan paths get it too. It
 # stays held for setup repair, where its noc_clk budget would reach the apb_clk clock gates as a false crossing.
-# The shift mode's own paths (the reset pins through test_mode) are left to a session of their own, because
-# OpenSTA cannot drop the port delays that the func constraints set against the built tree.
+# A hold margin of 15 ps for routing: r10, repaired with 5 ps here, missed hold at FF by up to 18.7 ps once routed.
 unset_case_analysis [get_ports scan_en]
-set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin -verbose
-set cells_hold [llength [$block getInsts]]
+set hold_margin 15
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 set_case_analysis 0 [get_ports scan_en]
+
+# The shift mode's own paths, the reset pins through test_mode among them, are repaired with the shift
+# constraints loaded afresh, because OpenSTA cannot drop the port delays that the func constraints set against the
+# built tree. In r10 noc_rst_n reached the noc_clk reset synchronizers 105 ps inside their removal window. scan_en is
+# left free, as above, and the buffers are capped, since a shift path once took a buffer a pass without gain.
+set ::flow_scan_enable_free 1
+load_mode $sdc_shift
+repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_buffer_percent 1 -verbose
+unset ::flow_scan_enable_free
+load_mode $sdc_func
+set cells_hold [llength [$block getInsts]]
+
+# ports that the repairs left meeting logic directly get their buffer back
+puts "port buffers: [buffer_bare_ports $port_buffer]"
+global_connect
 
 # legal placement
 detailed_placement

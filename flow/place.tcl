@@ -48,18 +48,24 @@ set_dont_use $dont_use
 # ties beside their loads, then slew, capacitance and fanout
 repair_tie_fanout -separation 1.0 [join $tie_low /]
 repair_tie_fanout -separation 1.0 [join $tie_high /]
+# a buffer at each port that meets logic directly (r10's sign-off run found 67, among them apb_psel and
+# apb_penable), sized below with the rest
+puts "port buffers: [buffer_bare_ports $port_buffer]"
+global_connect
 estimate_parasitics -placement
-# Repair skips a net under case analysis, so scan_en is freed while it runs. Unbuffered, its 38,500 scan flop and
-# 1,100 clock gate pins would break the slew limit in every mode.
-unset_case_analysis [get_ports scan_en]
+# Repair skips a net under case analysis, so scan_en and test_mode are freed while it runs. Unbuffered, scan_en's
+# 38,500 scan flop and 1,100 clock gate pins would break the slew limit in every mode, and in r10 test_mode's
+# die-wide net reached 1.28 ns at 47 pins.
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 write_stage repair_design
 
 # setup repair on the placement estimate
 # Without it the placed WNS of one RTL ranged from -39 to -65 ps over three builds, set by the port's conflict
 # flag and egress data lane. With it one such build came to -2.9 ps for 6 buffers and 18 resized cells.
-repair_timing -setup -verbose
+# Buffer removal is left out, so that the port buffers stay.
+repair_timing -setup -skip_buffer_removal -verbose
 
 # legal placement
 detailed_placement
