@@ -97,7 +97,9 @@ passed on the routed layout. Open, each with its row in `signoff/pending` where 
   likely fix.
 - The synthesized design has 134,369 cells, 2.7 times the planned 50,000 (runs/r01 has the count by unit). It is
   within the sign-off bar of 1.5 times the locked 100,000.
-- On the default draw three mutants survive, each with its reason in runs/v01. The second draw (`--seed 2`) catches
+- On the default draw three mutants survive, each with its reason in runs/v01. runs/v04 traces them again. Each
+  changes a value only under stimulus that the interface rules exclude (a fifth R beat for one ID, PWDATA that
+  changes within an APB access, scan_en high during traffic), so none has a test. The second draw (`--seed 2`) catches
   28 of 30 and 18 of 20, and one of its survivors, the age bit of one pair of queue entries, waits for a test
   (runs/v03).
 - The read figure depends on the bench's random seed, and seed 12 gives 1948, below the goal of 1950 (runs/v02).
