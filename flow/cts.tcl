@@ -193,47 +193,11 @@ set hold_margin 15
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose
 set_case_analysis 0 [get_ports scan_en]
 
-# The shift mode's own paths, the reset pins through test_mode among them, are repaired with the shift
-# constraints loaded afresh, because OpenSTA cannot drop the port delays that the func constraints set against the
-# built tree. In r10 noc_rst_n reached the noc_clk reset synchronizers 105 ps inside their removal window. scan_en is
-# left free, as above, and the buffers are capped, since a shift path once took a buffer a pass without gain.
-set ::flow_scan_enable_free 1
-load_mode $sdc_shift
-repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -max_buffer_percent 1 -verbose
-unset ::flow_scan_enable_free
-load_mode $sdc_func
 set cells_hold [llength [$block getInsts]]
+write_stage cts_hold
 
-# ports that the repairs left meeting logic directly get their buffer back
-puts "port buffers: [buffer_bare_ports $port_buffer]"
-global_connect
-
-# legal placement
-detailed_placement
-check_placement -verbose
-write_stage cts
-set cts_seconds [expr {[clock seconds] - $start}]
-
-# reports
-estimate_parasitics -placement
-tee -file $build_dir/reports/cts_clock.txt {source flow/clock_report.tcl}
-tee -file $build_dir/reports/cts_checks.txt [list report_checks -path_delay max -scenes $slow_corner \
-  -group_path_count 10 -fields {fanout cap slew} -digits 1]
-tee -append -file $build_dir/reports/cts_checks.txt [list report_checks -path_delay min -scenes $fast_corner \
-  -group_path_count 10 -digits 1]
-set report [open $build_dir/reports/cts_summary.txt w]
-puts $report "| figure | value |"
-puts $report "|---|---|"
-puts $report [format "| setup WNS at %s (ps) | %.1f |" $slow_corner [sta::worst_slack -scene $slow_corner -max]]
-puts $report [format "| setup TNS at %s (ps) | %.1f |" $slow_corner [sta::total_negative_slack -scene $slow_corner -max]]
-puts $report [format "| worst hold at %s (ps) | %.1f |" $fast_corner [sta::worst_slack -scene $fast_corner -min]]
-puts $report [format "| setup failures | %d of %d |" [sta::endpoint_violation_count max] [sta::endpoint_count]]
-puts $report [format "| hold failures | %d |" [sta::endpoint_violation_count min]]
-puts $report [format "| tree buffers | %d |" [expr {$cells_tree - $cells_placed}]]
-puts $report [format "| setup repair cells | %d |" [expr {$cells_setup - $cells_tree}]]
-puts $report [format "| hold repair cells | %d |" [expr {$cells_hold - $cells_setup}]]
-puts $report [format "| slew, capacitance violations | %d, %d |" [sta::max_slew_violation_count] \
-  [sta::max_capacitance_violation_count]]
-puts $report [format "| run time (min) | %d |" [expr {$cts_seconds / 60}]]
-close $report
-puts [exec cat $build_dir/reports/cts_summary.txt]
+# counts for the stage's report, which is written in a session of its own
+set counts [open $build_dir/reports/cts_counts.tcl w]
+puts $counts "set cells_placed $cells_placed; set cells_tree $cells_tree; set cells_setup $cells_setup"
+puts $counts "set cells_hold $cells_hold; set start $start"
+close $counts

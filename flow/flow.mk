@@ -21,7 +21,7 @@ floorplan_inputs := $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(
 pdn_inputs := $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
 global_place_inputs := $(FLOW_BUILD)/pdn.odb flow/global_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 place_inputs := $(FLOW_BUILD)/global_place.odb flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-cts_inputs := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/clock_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+cts_inputs := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/cts_shift.tcl flow/cts_report.tcl flow/clock_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 global_route_inputs := $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 route_inputs := $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETTINGS)
 eco_inputs := $(FLOW_BUILD)/route.odb flow/eco.tcl flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
@@ -69,6 +69,8 @@ $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.md5
 
 $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.md5
 	$(call flow_run,cts,openroad -no_init -exit flow/cts.tcl)
+	$(call flow_run,cts_shift,openroad -no_init -exit flow/cts_shift.tcl)
+	$(call flow_run,cts_report,openroad -no_init -exit flow/cts_report.tcl)
 
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.md5
 	$(call flow_run,global_route,openroad -no_init -exit flow/global_route.tcl)
