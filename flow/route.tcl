@@ -61,7 +61,9 @@ if {[info exists ::env(ROUTE_DEADLINE)]} {
   drt::step_end
   puts "route: $ran passes ran (ROUTE_PASSES=$ran repeats this run without a deadline)"
 } else {
-  detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $passes -verbose 1
+  # the router counts its passes from 0, and -droute_end_iter names the last one
+  detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter [expr {$passes - 1}] -verbose 1
 }
 write_stage route
 set route_seconds [expr {[clock seconds] - $start}]
