@@ -35,6 +35,24 @@ if {$floating > 0} {
   error "$floating supply pins are on no net"
 }
 
+# Placement buffers an output port by moving the port onto a new net behind the buffer, so the net that keeps the
+# port's name stays with the logic. In Verilog that net is the port, which makes a loop through every such buffer,
+# so the two names are swapped before anything is written.
+set swapped 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || ![string match port_buffer_net_* [$net getName]]} {
+    continue
+  }
+  set inner [$net getName]
+  set logic [$block findNet [$bterm getName]]
+  $logic rename ${inner}_swap
+  $net rename [$bterm getName]
+  $logic rename $inner
+  incr swapped
+}
+puts "output port nets renamed: $swapped"
+
 write_stage final
 write_def $build_dir/final.def
 set ::env(QT_QPA_PLATFORM) offscreen

@@ -2,7 +2,7 @@ GATE_NETLIST ?= build/noc_slice/final.v
 GATE_BUILD ?= build/gatesim
 GATE_JOBS ?= 3
 
-GATE_MODELS := tb/gate/ICGx1_ASAP7_75t_R.v tb/models/fakeregfile_128x64.sv
+GATE_MODELS := tb/gate/ICGx1_ASAP7_75t_R.v tb/gate/ICGx1_ASAP7_75t_L.v tb/models/fakeregfile_128x64.sv
 GATE_BENCH := tb/gate/noc_gate_dut.sv
 
 # Verilator spends minutes on a full netlist, so the C++ is built at -O1.
