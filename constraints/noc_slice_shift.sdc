@@ -69,13 +69,14 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks noc_clk] \
   -to [get_pins u_apb_bridge.u_served_phase.first_stage*/D]
 # asynchronous clocks, so no hold check
 set_false_path -hold -from [get_clocks noc_clk] -to [get_pins u_apb_bridge.u_served_phase.first_stage*/D]
-# The apb_clk reset clears the noc_clk synchronizers asynchronously, and its assertion is bound to one noc_clk
-# period.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks apb_clk] \
+# In test the apb_rst_n pin itself clears the bridge's synchronizers, in place of the synchronized reset. The tester
+# changes the pin up to 4.5 ns after an apb_clk edge, so its assertion is bound to one shift period (r11: a bound of
+# 943 ps from all of apb_clk missed by 3.78 ns).
+set_max_delay 10000 -ignore_clock_latency -from [get_ports apb_rst_n] \
   -to [get_pins {u_apb_bridge.u_request_phase.*/*SETN u_apb_bridge.u_apb_running.*/*SETN
     u_apb_bridge.u_noc_ready.*/*SETN}]
-# Its release is resynchronized in noc_clk, so it needs no removal check.
-set_false_path -hold -from [get_clocks apb_clk] \
+# Its release is resynchronized, so it needs no removal check.
+set_false_path -hold -from [get_ports apb_rst_n] \
   -to [get_pins {u_apb_bridge.u_request_phase.*/*SETN u_apb_bridge.u_apb_running.*/*SETN
     u_apb_bridge.u_noc_ready.*/*SETN}]
 # In test the noc_rst_n pin itself clears the apb_clk synchronizer that reports the noc_clk reset, since test_mode
