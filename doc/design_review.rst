@@ -4,8 +4,8 @@ noc_slice design review
 Each row is a fault found by working a concrete case through the design before its RTL was written. Rows DR1 to DR11
 were found in the first version of the design, and rows SR1 to SR4 in a second pass over the revised one. Row SY1
 was found at the first synthesis of the RTL. Bench
-runs are named by their test argument, model checks are run by make model, and routed results come from the first full
-sign-off run, r10, whose checks and misses so far are in runs/r10.
+runs are named by their test argument, model checks are run by make model, and routed results come from the sign-off
+run of r11, whose checks and misses are in runs/r11.
 
 .. list-table::
    :header-rows: 1
@@ -51,22 +51,22 @@ sign-off run, r10, whose checks and misses so far are in runs/r10.
        chain flush.
      - medium
      - The wrapper holds both enables low while scan_en is high, and its collision assertion is off in shift.
-     - make scan-sim (all 17 chains of an early placed netlist flushed with the SRAM model), the first full sign-off
-       run (r10)
+     - make scan-sim (all 17 chains of the final netlist of r11 flushed with the SRAM model), the sign-off run of
+       r11
    * - DR6
      - A ready pin that may reach only a flop tells the block of a transfer one cycle late. The block must then drop
        valid for a cycle, and every channel runs at half rate.
      - medium
      - Valid and data outputs come from flops through the reset gate and a buffer. A ready pin reaches the load
        enables of its output register through at most two small gates.
-     - test=workload, port timing in the first full sign-off run (r10)
+     - test=workload, port timing in the sign-off run of r11
    * - DR7
      - The flops that the first version named come to 19,300 to 25,000, which take 7,000 to 9,100 um2 against the
        7,570 um2 left for all cells. A 155 x 170 um core would start at 50 to 56%.
      - medium
      - Area estimated from flop counts, first core near 170 x 187 um, outline fixed from the first synthesis. SY1
        gives the outcome.
-     - the first full sign-off run (r10)
+     - the sign-off run of r11
    * - DR8
      - The budget used 55 ps clock to output and 25 ps setup for a flop, against about 100 and 35 ps at SS, and the
        typical SRAM figures, while the kit's cells are 1.38 to 1.46 times slower at SS.
@@ -74,7 +74,7 @@ sign-off run, r10, whose checks and misses so far are in runs/r10.
      - Budget restated to 731 ps of logic per stage, and 320 ps (estimate) for SRAM clock to output with only a
        register after it. A limit on east-port insertion delay was not taken, because port budgets count from the mean
        clock arrival at the port registers.
-     - r05 (port registers within 37.6 ps of the mean arrival at SS after the tree), the first full sign-off run (r10)
+     - r05 (port registers within 37.6 ps of the mean arrival at SS after the tree), the sign-off run of r11
    * - DR9
      - A slot is held for the controller latency L plus about 10 cycles, and one port alone gets 4 x 32 / (L + 10) beats
        per cycle, 0.93 at L = 127 and 0.70 with 24 slots. An unaligned 16-beat burst takes 5 slots.
@@ -139,4 +139,4 @@ sign-off run, r10, whose checks and misses so far are in runs/r10.
        rest is function that the estimate left out: the point-to-point response lanes with their buffers in each
        egress, the port's two same-line tables and the hold registers. The core is resized to 225.6 x 248.2 um for
        43.2% at placement.
-     - test=exhaust, test=workload (single-port figure), the first full sign-off run (r10)
+     - test=exhaust, test=workload (single-port figure), the sign-off run of r11

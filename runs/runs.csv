@@ -17,3 +17,8 @@ r09a,c374e93,placement,243.0x267.3,43.9,136333,-2.9,-0.003,-5.0,,,24295,r07 glob
 r09b,e961f0d,detailed route,243.0x267.3,,,,,,,33777,,first pass of r07's global route (ROUTE_PASSES=1); out of memory at 46.7 GiB past 90%; violations counted at 90%; see r09
 r10a,0aff30c,detailed route,243.0x267.3,,,-60.1,-2.097,-18.7,,57655,,one pass on r07's global route (14 threads with a 64 GB swap file); timing from the full sign-off run; see r10
 r10b,22e548e,routed ECO,243.0x267.3,,,-2.9,-0.005,-18.2,,57655,,1763 R to L swaps with no wire changed; timing from the sign-off timing rerun; see r10
+r11a,78c33fd,placement,243.0x267.3,43.5,136245,-3.6,-0.007,29.3,,,24062,clean build from synthesis with a buffer at every port (2468); see r11
+r11b,78c33fd,clock tree,243.0x267.3,,,-9.7,-0.010,9.3,,,,estimated parasitics; 9611 tree and 101 setup buffers; 8831 func and 4 shift hold buffers
+r11c,78c33fd,global route,243.0x267.3,,,-71.4,,4.2,0,,,global-route estimate; no repair at this stage
+r11d,78c33fd,detailed route,243.0x267.3,,,-75.7,,-0.6,,8556,,two router passes on r11c (ROUTE_PASSES=1 then ran two); 14 threads; flow timing on the router's extraction
+r11e,e9bafbc,routed ECO,243.0x267.3,47.7,,5.2,,-0.6,,8556,,1154 R to L swaps with no wire changed; flow timing; finished with the output net names swapped; see r11

@@ -11,29 +11,29 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 
 ## Status
 
-The base revision has been routed once, dirty. Run r10 took r07's global-route database through one pass of the
-detailed router, a flavour-swap ECO and the finish stage to GDS. The first full sign-off run, on the routed database
-before the ECO, had not ended when these figures were taken: its routing check reads the die in strips of about 35
-um, one strip at a time, 20 to 40 minutes each. Nineteen checks had ended (and three had nothing to judge), and drc,
-rtl, lvs, electrical and slack had failed. Their misses stand in `signoff/pending`. The run has no verdict yet,
-`runs/signoff.csv` has not been written, and nothing is signed off.
+The base revision has been rebuilt from synthesis and routed in two passes of the detailed router (run r11), with a
+flavour-swap ECO and the finish stage to GDS. The sign-off command was run on it in two parts with `--record`, the
+routing check alone and every other check together, and a whole run was started after them. Sixteen checks passed
+and three had nothing to judge. Routing, drc, lvs, rtl, electrical and slack failed, and ir, clocks, sdc,
+constrained, exceptions, levels, goals, faults and record had not ended in the second part when these figures were
+taken. Their misses stand in `signoff/pending`, and nothing is signed off. The whole run, started with the corrected
+shift SDC of commit 395b7c5 and the pending list of these figures, had not ended when they were taken, so there is
+no verdict of a whole run yet.
 
-RTL freeze is declared at commit a39952f, the last change to `rtl/`. The routed run called for no RTL change. After
-the routed ECO, setup at SS misses by 2.9 ps on 3 endpoints, all paths from input ports, and the other misses lie in
-routing, hold repair, the shift-mode constraints and the register pairing of the rtl check. Later RTL changes need a
-reason from a report, a review or a failing test. The outline is frozen at a 243.0 x 267.3 um core (1.1 tall to 1
-wide, 43.9% at placement) in a die of 245.7 x 270.0 um, 66,339 um2.
+RTL freeze is declared at commit a39952f, the last change to `rtl/`. The routed runs called for no RTL change, and
+the misses left lie in routing, the register pairing of the rtl check and the last picoseconds of timing. Later RTL
+changes need a reason from a report, a review or a failing test. The outline is frozen at a 243.0 x 267.3 um core
+(1.1 tall to 1 wide, 43.5% at placement and 47.7% with the tree, repair and port buffers) in a die of 245.7 x 270.0
+um, 66,339 um2.
 
 The router needs more memory than this machine's 47 GiB for this block. It holds every worker of a batch until the
-batch ends, and a batch covers about a quarter of the die. r10 ran with a 64 GB swap file, outside the repository,
-and peaked at 48.9 GB. Its first pass took 116 minutes on 14 threads (little faster than on 8), so only one pass of
-the router's schedule ran, and 57,655 router violations remain.
+batch ends, and a batch covers about a quarter of the die. r11 ran with a 64 GB swap file, outside the repository,
+and peaked at 47.8 GB. Its first pass took 53 minutes on 14 threads and left 59,638 violations, and its second 77
+minutes and left 8,556. The passes after these work on violations only, and were not run.
 
-The bench, coverage and mutant figures come from the full sign-off run of r10 and from `make ci` on a clean clone of
-commit 3472fdf (passed in 63 minutes). The placed figures come from that CI run and from r09a. The routed figures
-come from r10: RTL of a39952f, placed and clocked with the flow of commit 4342d1c (r07), routed with that of commit
-0aff30c, repaired and finished with that of commit 22e548e. Its full sign-off run was made with the configuration
-and sources of commit 0aff30c, on the routed layout before the ECO.
+The figures come from r11: RTL of a39952f, placed, clocked and routed with the flow of commit 78c33fd, repaired with
+the same, and finished with that of commit e9bafbc. Its sign-off run was made with the configuration and sources of
+commit e9bafbc. `make ci` on a clean clone of commit d53fe90 passed in 49 minutes.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -42,59 +42,56 @@ and sources of commit 0aff30c, on the routed layout before the ECO.
 | mixed beats per kcycle | at least 3900 | 4001 | bench, test=workload |
 | request latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
 | response latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
-| coverage, lines and branches | at least 90% | 99.8% and 99.8% | signoff coverage, r10 |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% (second draw 28 of 30 and 18 of 20, runs/v03) | signoff mutants, r10 |
+| coverage, lines and branches | at least 90% | 99.8% and 99.8% | signoff coverage, r11 |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% (second draw 28 of 30 and 18 of 20, runs/v03) | signoff mutants, r11 |
 | cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 134,369 | synthesis |
-| starting utilization | 44% | 43.9% in a 243.0 x 267.3 um core, with the scan flops | placement |
-| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -5.4 ps, TNS -25.4 ps, 12 of 83,834 endpoints (CI of 3472fdf); -2.9 ps in r09a | placement |
-| setup at SS, routed | 0 | -60.1 ps, 213 of 82,463 endpoints (before the ECO); -2.9 ps, 3 endpoints, all from input ports (after the ECO) | r10 sign-off run, and its timing rerun after the ECO |
-| hold at SS, TT and FF, routed | 0 | -18.7 ps at FF, 192 endpoints in func; -12.9 ps at SS (1), -16.7 ps at TT (7) | r10 sign-off run |
-| recovery and removal, shift | 0 | recovery -4.19 ns (8 endpoints), removal -105 ps (4) | r10 sign-off run |
-| slew | at most 320 ps | 47 pins over at SS, worst 1.28 ns | r10 sign-off run |
-| port registers around the mean clock arrival | within 47.2 ps at every corner | 44.6 ps at SS, 33.3 at TT, 26.7 at FF | project's clock check, r07 tree |
-| clock pin slew at TT | at most 60 ps | 51.6 ps | project's clock check, r07 tree |
-| SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | flow settings |
-| static IR drop per rail | at most 3% | not ended in the r10 sign-off run when these figures were taken | r10 sign-off run |
-| router violations | 0 | 57,655 after one pass (8,821 shorts) | r10 route |
-| DRC | clean | 18 judged rules broken, 595 markers on 135 of 675 windows | r10 sign-off run |
-| LVS | clean | 3,983 shorts; the other 6 items pass | r10 sign-off run |
+| starting utilization | 44% | 43.5% in a 243.0 x 267.3 um core, with the scan flops and port buffers | placement, r11 |
+| final utilization | at most 48% | 47.7% | project's cell check, r11 |
+| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -3.6 ps, TNS -7.3 ps (r11); -5.4 ps in the CI run of 3472fdf | placement |
+| setup at SS, routed | 0 | +4.3 ps, no failing endpoint; worst from s1_rready into a reorder data register | r11 sign-off run |
+| hold at SS, TT and FF, routed | 0 | -0.6 ps at FF on 1 endpoint (func and shift); +25.6 ps at SS and +14.1 ps at TT | r11 sign-off run |
+| recovery and removal, shift | 0 | removal met; recovery -3.88 ns on 6 endpoints from apb_rst_n under the shift SDC of e9bafbc, whose bound commit 395b7c5 corrects | r11 sign-off run |
+| slew, capacitance and port buffers | Liberty's and the SDC's limits; a buffer at every switching port | 3 pins over 320 ps at SS (worst 343 ps, one net); capacitance met; every switching port buffered | r11 sign-off run |
+| port registers around the mean clock arrival | within 47.2 ps at every corner | 36.3 ps at SS, 24.6 at TT, 17.6 at FF | project's clock check, r11 tree |
+| clock pin slew at TT | at most 60 ps | 57.2 ps | project's clock check, r11 tree |
+| SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | project's cell check, r11 |
+| static IR drop per rail | at most 3% | not ended in r11's sign-off run when these figures were taken | r11 sign-off run |
+| router violations | 0 | 8,556 after two passes (594 shorts, 11 cut shorts) | r11 route |
+| DRC | clean | 10 judged rules broken, 156 markers on 135 of 675 windows | r11 sign-off run |
+| LVS | clean | 254 shorts; the other 6 items pass | r11 sign-off run |
+| scan flush and four-state reset test | pass | all 17 chains flushed; no control output unknown after reset | make scan-sim, reset-sim on r11's final netlist |
 
 Closed: the function, the bench goals on the sign-off seed, coverage and mutants, the early sign-off checks, the
-floorplan targets, the setup bar at placement, and the clock tree targets (slew and port registers) on the r07 tree.
-On a netlist written from that tree, the scan flush passed all 17 chains and the four-state reset test found no
-unknown control output. In the full sign-off run of r10, lock, design, bench, coverage, mutants, gatesim, size,
-structure, equiv and crossings passed on the RTL and the final netlist, and placement, power, parasitics and corners
-passed on the routed layout. Open, each with its row in `signoff/pending` where the sign-off command judges it:
+floorplan targets, the setup bar at placement, the clock tree targets (slew and port registers) and the cell targets
+(utilization and SLVT share) on r11. On r11's final netlist the scan flush passed all 17 chains and the four-state
+reset test found no unknown control output, and each failed on its broken copy. In r11's sign-off run, lock, design, bench, coverage, mutants, gatesim, size,
+structure, equiv, crossings, placement, macros, grid, parasitics, corners and power
+passed. Open, each with its row in `signoff/pending` where the sign-off command judges it:
 
-- Routing. One pass of the router's schedule ran, and left 57,655 violations (8,821 shorts). The next two passes
-  reroute every net again, about two hours each here, before the passes that work on violations only, and the
-  router runs here only with the swap file.
-- Setup. After the flavour-swap ECO, setup at SS misses by 2.9 ps on 3 endpoints, all from input ports (m0_awready
-  into a clock-gate enable, s0_rready into two reorder data registers). The flow's own timing read +5.3 ps there.
-- Hold. The routed layout misses hold by up to 18.7 ps at FF (192 endpoints in func), the worst from scan_in[2] into
-  the first flop of its chain. No hold repair has run on it, because new buffers need the router.
-- The rtl check. 1,440 RTL registers and 1,260 registers of the final netlist have no partner, and 7,296 of 39,061
-  registers and 40 SRAM inputs stay unproved. The netlist's unpaired registers carry generated names, and it holds
-  1,067 clock gates and 104 flops so named. Test syntheses of noc_port and noc_egress alone kept their arrays'
-  register names, so the cause is not yet traced. The equiv check, which compares the final netlist with the
-  synthesized one, passes.
-- Shift-mode reset timing. The shift SDC bounds the path from noc_clk to the APB-side synchronizer of the noc_clk
-  reset at 943 ps, and the bound also covers the noc_rst_n port with its 4.5 ns input delay (-4.19 ns on 8
-  endpoints). Removal misses by 105 ps on 4 reset synchronizers, which noc_rst_n reaches straight from its
-  port with a minimum input delay of 0 in shift, ahead of their clock.
-- Slew and port buffers. 47 pins exceed the 320 ps slew limit at SS, worst 1.28 ns, and all of them are loads of
-  the test_mode port. The flow's SDC holds test_mode by case analysis, so buffer_ports and repair_design leave its
-  net, which reaches every reset gate of the die, unbuffered. 67 ports meet logic with no buffer, which has not been
-  traced yet.
-- DRC. On 135 of the die's 675 windows the deck breaks 18 of the rules that it judges, with 595 markers, most of
-  them M4 spacing and bends (M4.S.2 160, M4.AUX.3 121, M4.S.1 112) spread over the die where the router's first pass
-  left them. The classes seen at the SRAM pins on the unrouted layout of r09 (M4.W.5, GCUT.AUX.1 and the markers
-  with no rule name) no longer appear.
-- LVS finds 3,983 shorts, the router's leftovers.
-- The SRAM clock pins arrive 32 ps before their registers' mean at SS (r07 tree), and up to 116 ps before the
+- Routing. Two passes of the router's schedule ran, and left 8,556 violations (594 shorts). The passes that work on
+  violations only have not run, and the router runs here only with the swap file. The routing check fails 32 of its
+  35 items on these leftovers.
+- Hold. One endpoint misses hold at FF by 0.6 ps in both modes (egress 1's data_lane[126] into
+  data_high.write_data[62]). The routed ECO swaps flavours only, and a hold buffer needs the router again.
+- Slew. Three pins on one net, that of egress 1's sram_write_strb[3] register, exceed the 320 ps limit at SS (worst
+  343 ps) in both modes. The routed wire is longer than the placement estimate, and a repair needs the router again.
+- Shift-mode recovery. The shift SDC bounded apb_rst_n into the APB bridge's synchronizers at 943 ps from all of
+  apb_clk, which the pin's 4.5 ns input delay can never meet (-3.88 ns on 6 endpoints at SS). Commit 395b7c5 bounds
+  it by one shift period from the pin, as r11's flow already did for noc_rst_n. No finished sign-off run has read the
+  corrected SDC yet.
+- The rtl check. 1,472 RTL registers and 1,324 registers of the final netlist have no partner, and 7,294 of 38,998
+  registers and 40 SRAM inputs are reported as differing from the RTL. The netlist's unpaired registers carry
+  generated names (the clock gates of Yosys's clockgate pass among them). Test syntheses of noc_port and noc_egress
+  alone kept their arrays' register names, so the cause is not yet traced. The equiv check, which compares the final
+  netlist with the synthesized one, passes.
+- DRC. On 135 of the die's 675 windows the deck breaks 10 of the rules that it judges, with 156 markers, most of
+  them M4 spacing (M4.S.2 82, M4.S.1 14), M4 bends (M4.AUX.3 15) and V4 spacing (25), where the router's second pass
+  left them.
+- LVS finds 254 shorts, the router's leftovers, one of them joining VDD and VSS with two clock nets.
+- The SRAM clock pins arrive 39 ps before their registers' mean at SS (r11 tree), and up to 120 ps before the
   farthest one.
-- Placement repair buffers scan_en, with its 41,000 loads, in chains up to 94 buffers deep. A tree of its own is the
-  likely fix.
+- Placement repair buffers scan_en, with its 41,000 loads, in chains up to 94 buffers deep (r07). A tree of its own is
+  the likely fix.
 - The synthesized design has 134,369 cells, 2.7 times the planned 50,000 (runs/r01 has the count by unit). It is
   within the sign-off bar of 1.5 times the locked 100,000.
 - On the default draw three mutants survive, each with its reason in runs/v01. runs/v04 traces them again. Each
@@ -104,7 +101,7 @@ passed on the routed layout. Open, each with its row in `signoff/pending` where 
   (runs/v03).
 - The read figure depends on the bench's random seed, and seed 12 gives 1948, below the goal of 1950 (runs/v02).
   Only the default seed is a sign-off run.
-- `make ci` takes about 65 minutes here, most of it timing-driven global placement, against an aim of 20 minutes.
+- `make ci` takes about 50 minutes here, most of it timing-driven global placement, against an aim of 20 minutes.
 
 ## Building and testing
 
@@ -136,7 +133,7 @@ The project needs the installed sign-off command `signoff` (its verdict is the p
 read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of
 OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`, read where it is installed. `make model` also needs Debian's
 rumur. The route stage runs OpenROAD on Debian's jemalloc (libjemalloc2) where it is installed, and needs about 50
-GB of memory for this block, so a machine of 47 GiB needs swap beside it (r10 used a 64 GB swap file).
+GB of memory for this block, so a machine of 47 GiB needs swap beside it (r10 and r11 used a 64 GB swap file).
 
 ## Repository
 
