@@ -179,7 +179,13 @@ of its judged rules with 156 markers (595 on 18 rules in r10): M4.S.2 82, V4.S.1
 V5.S.1-2-3 8, M6.S.2 4, V3.S.2 4, M5.S.2 2, M2.S.6 1 and V6.S.1-2-3 1. The rtl check still cannot pair 1,472 RTL
 registers and 1,324 registers of the final netlist (those with generated names, such as g_egress[0].u_egress._32552_),
 and reports the 7,294 registers and 40 SRAM write-address inputs that depend on them as different. The equiv check,
-which proves the final netlist against the synthesized one, passes.
+which proves the final netlist against the synthesized one, passes. The check's list of points (rtl/points.txt in
+its folder) shows where the pairing fails. Most unpaired RTL registers are words of two-dimensional arrays (tag_pred
+260, tag_carry 240, hold_conflict 224), which Yosys maps from memories, and whose netlist names carry the two indices
+the other way round: tag_pred holds 32 words of 5 bits, and the netlist names a flop tag_pred[3][10]_reg. Where both
+indices fit either way, the names pair the wrong bits, which the check reports as 219 differing registers. Vectors
+such as tag_alloc_onehot (128 bits) appear under the same names on both sides and still do not pair, which was not
+traced further. The other 104 netlist registers have generated names.
 
 Not done
 --------

@@ -81,9 +81,10 @@ passed. Open, each with its row in `signoff/pending` where the sign-off command 
   corrected SDC yet.
 - The rtl check. 1,472 RTL registers and 1,324 registers of the final netlist have no partner, and 7,294 of 38,998
   registers and 40 SRAM inputs are reported as differing from the RTL. The netlist's unpaired registers carry
-  generated names (the clock gates of Yosys's clockgate pass among them). Test syntheses of noc_port and noc_egress
-  alone kept their arrays' register names, so the cause is not yet traced. The equiv check, which compares the final
-  netlist with the synthesized one, passes.
+  names whose two indices are the other way round from the RTL's, for arrays that Yosys maps from memories (tag_pred
+  holds 32 words of 5 bits, and the netlist names a flop tag_pred[3][10]_reg), or generated names (104 flops). Some
+  vectors, such as tag_alloc_onehot, do not pair under equal names, which is not yet traced (runs/r11). The equiv
+  check, which compares the final netlist with the synthesized one, passes.
 - DRC. On 135 of the die's 675 windows the deck breaks 10 of the rules that it judges, with 156 markers, most of
   them M4 spacing (M4.S.2 82, M4.S.1 14), M4 bends (M4.AUX.3 15) and V4 spacing (25), where the router's second pass
   left them.
