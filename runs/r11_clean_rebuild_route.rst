@@ -112,7 +112,9 @@ The project's cell check (make check-cells) passed on the final database, with 4
 SLVT cell (10,030 L and 144,767 R cells), and failed as it should on a copy with 30% SLVT. The scan flush (make
 scan-sim) passed all 17 chains of the final netlist and failed on a copy with one chain broken, and the four-state
 reset test (make reset-sim) found no unknown control output and failed on a copy with one flop's reset cut
-(s0_bvalid unknown). The scan flush needed a model of the L clock gate, which the ECO brings in.
+(s0_bvalid unknown). The scan flush needed a model of the L clock gate, which the ECO brings in. `make views` wrote the hand-off views
+of the finished database (LEF, Liberty and SPEF at SS, TT and FF, the netlist, and an SDC for each mode) in five
+sessions of 2 to 6 minutes.
 
 Sign-off
 --------
