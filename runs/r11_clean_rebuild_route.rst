@@ -171,8 +171,9 @@ Hold at FF misses by 0.6 ps on one endpoint in both modes and is met at SS and T
 three corners on the same 6 endpoints, from apb_rst_n into the APB bridge's synchronizers: the shift SDC bounded them
 at 943 ps from all of apb_clk, and the pin's input delay is 4.5 ns. This is the noc_rst_n fault of r10 on the other
 reset, missed when that one was fixed. Commit 395b7c5 bounds it by one shift period from the pin. An openroad session on
-r11's final database with the corrected SDC read +5.18 ns there (SS, placement-estimated parasitics), and no finished
-sign-off run has read it yet. The
+r11's final database with the corrected SDC read +5.18 ns there (SS, placement-estimated parasitics), and the whole
+run's slack check, on that SDC, found no recovery or removal miss (46 of 48 items pass, the two hold items at FF
+fail). The
 removal misses of r10 are gone, as are the 67 bare ports and the test_mode slew. The remaining slew misses are three
 pins on one net at SS.
 

@@ -50,7 +50,7 @@ commit e9bafbc. `make ci` on a clean clone of commit d53fe90 passed in 49 minute
 | setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -3.6 ps, TNS -7.3 ps (r11); -5.4 ps in the CI run of 3472fdf | placement |
 | setup at SS, routed | 0 | +4.3 ps, no failing endpoint; worst from s1_rready into a reorder data register | r11 sign-off run |
 | hold at SS, TT and FF, routed | 0 | -0.6 ps at FF on 1 endpoint (func and shift); +25.6 ps at SS and +14.1 ps at TT | r11 sign-off run |
-| recovery and removal, shift | 0 | removal met; recovery -3.88 ns on 6 endpoints from apb_rst_n under the shift SDC of e9bafbc, whose bound commit 395b7c5 corrects | r11 sign-off run |
+| recovery and removal, shift | 0 | met with the shift SDC of 395b7c5 (the SDC of e9bafbc missed recovery by 3.88 ns on 6 endpoints from apb_rst_n) | r11 sign-off runs |
 | slew, capacitance and port buffers | Liberty's and the SDC's limits; a buffer at every switching port | 3 pins over 320 ps at SS (worst 343 ps, one net); capacitance met; every switching port buffered | r11 sign-off run |
 | port registers around the mean clock arrival | within 47.2 ps at every corner | 36.3 ps at SS, 24.6 at TT, 17.6 at FF | project's clock check, r11 tree |
 | clock pin slew at TT | at most 60 ps | 57.2 ps | project's clock check, r11 tree |
@@ -75,10 +75,10 @@ passed. Open, each with its row in `signoff/pending` where the sign-off command 
   data_high.write_data[62]). The routed ECO swaps flavours only, and a hold buffer needs the router again.
 - Slew. Three pins on one net, that of egress 1's sram_write_strb[3] register, exceed the 320 ps limit at SS (worst
   343 ps) in both modes. The routed wire is longer than the placement estimate, and a repair needs the router again.
-- Shift-mode recovery. The shift SDC bounded apb_rst_n into the APB bridge's synchronizers at 943 ps from all of
-  apb_clk, which the pin's 4.5 ns input delay can never meet (-3.88 ns on 6 endpoints at SS). Commit 395b7c5 bounds
-  it by one shift period from the pin, as r11's flow already did for noc_rst_n. No finished sign-off run has read the
-  corrected SDC yet.
+- Shift-mode recovery. The first part of r11's sign-off run read a shift SDC that bounded apb_rst_n into the APB
+  bridge's synchronizers at 943 ps from all of apb_clk, which the pin's 4.5 ns input delay can never meet (-3.88 ns
+  on 6 endpoints at SS). Commit 395b7c5 bounds it by one shift period from the pin, as r11's flow already did for
+  noc_rst_n, and the whole run's slack check, on that SDC, finds no recovery or removal miss.
 - The rtl check. 1,472 RTL registers and 1,324 registers of the final netlist have no partner, and 7,294 of 38,998
   registers and 40 SRAM inputs are reported as differing from the RTL. The netlist's unpaired registers carry
   names whose two indices are the other way round from the RTL's, for arrays that Yosys maps from memories (tag_pred
