@@ -64,9 +64,14 @@ commit e9bafbc. `make ci` on a clean clone of commit d53fe90 passed in 49 minute
 Closed: the function, the bench goals on the sign-off seed, coverage and mutants, the early sign-off checks, the
 floorplan targets, the setup bar at placement, the clock tree targets (slew and port registers) and the cell targets
 (utilization and SLVT share) on r11. On r11's final netlist the scan flush passed all 17 chains and the four-state
-reset test found no unknown control output, and each failed on its broken copy. In r11's sign-off run, lock, design, bench, coverage, mutants, gatesim, size,
-structure, equiv, crossings, placement, macros, grid, parasitics, corners and power
-passed. Open, each with its row in `signoff/pending` where the sign-off command judges it:
+reset test found no unknown control output, and each failed on its broken copy. In r11's sign-off run, lock, design,
+bench, coverage, mutants, gatesim, size, structure, equiv, crossings, placement, macros, grid, parasitics, corners
+and power passed. The shift SDC of commit 395b7c5 bounds apb_rst_n into the APB bridge's synchronizers by one shift
+period from the pin, as r11's flow already did for noc_rst_n. The first part of the sign-off run, on the SDC before
+it, missed recovery there by 3.88 ns on 6 endpoints, and the whole run's slack check finds no recovery or removal
+miss.
+
+Open, each with its row in `signoff/pending` where the sign-off command judges it:
 
 - Routing. Two passes of the router's schedule ran, and left 8,556 violations (594 shorts). The passes that work on
   violations only have not run, and the router runs here only with the swap file. The routing check fails 32 of its
@@ -75,10 +80,6 @@ passed. Open, each with its row in `signoff/pending` where the sign-off command 
   data_high.write_data[62]). The routed ECO swaps flavours only, and a hold buffer needs the router again.
 - Slew. Three pins on one net, that of egress 1's sram_write_strb[3] register, exceed the 320 ps limit at SS (worst
   343 ps) in both modes. The routed wire is longer than the placement estimate, and a repair needs the router again.
-- Shift-mode recovery. The first part of r11's sign-off run read a shift SDC that bounded apb_rst_n into the APB
-  bridge's synchronizers at 943 ps from all of apb_clk, which the pin's 4.5 ns input delay can never meet (-3.88 ns
-  on 6 endpoints at SS). Commit 395b7c5 bounds it by one shift period from the pin, as r11's flow already did for
-  noc_rst_n, and the whole run's slack check, on that SDC, finds no recovery or removal miss.
 - The rtl check. 1,472 RTL registers and 1,324 registers of the final netlist have no partner, and 7,294 of 38,998
   registers and 40 SRAM inputs are reported as differing from the RTL. The netlist's unpaired registers carry
   names whose two indices are the other way round from the RTL's, for arrays that Yosys maps from memories (tag_pred
