@@ -156,8 +156,18 @@ slack        fail     43 of 50 items pass (below)                               
 power        pass     4 of 4                                                                              3,741
 ===========  =======  ==================================================================================  ========
 
-Antenna is not applicable (the kit has no antenna rules), and rebuilt and frozen have nothing listed. The checks ir, clocks, sdc, constrained,
-exceptions, levels, goals, faults and record had not ended in the second part when this record was written. Slack:
+Later in the second part, sdc (21 of 21) and constrained (19 of 19) passed at 12,092 s, and two checks failed:
+
+    fail clocks slew/func/TT: 63.492 ps (at most 60), g_egress[1].u_egress.data_low.write_data[26]_reg/CLK;
+      13 of 40249 pins over
+    fail exceptions paths: 8 of 38 exceptions match no path in any mode: set_max_delay at
+      constraints/noc_slice_shift.sdc:74, set_false_path at constraints/noc_slice_shift.sdc:78, set_max_delay at
+      constraints/noc_slice_shift.sdc:85, set_false_path at constraints/noc_slice_shift.sdc:87, set_max_delay at
+      constraints/noc_slice_shift.sdc:90 and 3 more
+
+The early check passes the same shift SDC on the placed database, and the cause of the exceptions miss is not yet
+traced. Antenna is not applicable (the kit has no antenna rules), and rebuilt and frozen have nothing listed. The
+checks ir, levels, goals, faults and record had not ended when this record was written, nor had the whole run. Slack:
 
     fail hold/func/FF: -0.000563 ns (at least 0), g_egress[1].u_egress.data_lane[126]_reg/QN to
       g_egress[1].u_egress.data_high.write_data[62]_reg/D; 1 of 82439 endpoints miss, by 0.000563 ns in all
@@ -196,4 +206,5 @@ Not done
 - The router's passes that work on violations only, and with them the routing, LVS and DRC misses.
 - A hold buffer for the 0.6 ps miss and a slew repair on one net, which need the router again.
 - The trace of the rtl check's unpaired registers.
+- The clock slew at TT on 13 pins, and the trace of the exceptions miss.
 - A whole sign-off run that has ended, and with it the run's verdict.

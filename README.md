@@ -13,12 +13,12 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 
 The base revision has been rebuilt from synthesis and routed in two passes of the detailed router (run r11), with a
 flavour-swap ECO and the finish stage to GDS. The sign-off command was run on it in two parts with `--record`, the
-routing check alone and every other check together, and a whole run was started after them. Sixteen checks passed
-and three had nothing to judge. Routing, drc, lvs, rtl, electrical and slack failed, and ir, clocks, sdc,
-constrained, exceptions, levels, goals, faults and record had not ended in the second part when these figures were
-taken. Their misses stand in `signoff/pending`, and nothing is signed off. The whole run, started with the corrected
-shift SDC of commit 395b7c5 and the pending list of these figures, had not ended when they were taken, so there is
-no verdict of a whole run yet.
+routing check alone and every other check together, and a whole run was started after them. Eighteen checks passed
+and three had nothing to judge. Routing, drc, lvs, rtl, electrical, slack, clocks and exceptions failed, and ir,
+levels, goals, faults and record had not ended in the second part when these figures were taken. Their misses stand
+in `signoff/pending`, and nothing is signed off. The whole run, started with the corrected shift SDC of commit 395b7c5
+and the pending list of that time (without the clocks and exceptions rows), had not ended either, so there is no
+verdict of a whole run yet.
 
 RTL freeze is declared at commit a39952f, the last change to `rtl/`. The routed runs called for no RTL change, and
 the misses left lie in routing, the register pairing of the rtl check and the last picoseconds of timing. Later RTL
@@ -65,8 +65,8 @@ Closed: the function, the bench goals on the sign-off seed, coverage and mutants
 floorplan targets, the setup bar at placement, the clock tree targets (slew and port registers) and the cell targets
 (utilization and SLVT share) on r11. On r11's final netlist the scan flush passed all 17 chains and the four-state
 reset test found no unknown control output, and each failed on its broken copy. In r11's sign-off run, lock, design,
-bench, coverage, mutants, gatesim, size, structure, equiv, crossings, placement, macros, grid, parasitics, corners
-and power passed. The shift SDC of commit 395b7c5 bounds apb_rst_n into the APB bridge's synchronizers by one shift
+bench, coverage, mutants, gatesim, size, structure, equiv, crossings, placement, macros, grid, parasitics, corners,
+power, sdc and constrained passed. The shift SDC of commit 395b7c5 bounds apb_rst_n into the APB bridge's synchronizers by one shift
 period from the pin, as r11's flow already did for noc_rst_n. The first part of the sign-off run, on the SDC before
 it, missed recovery there by 3.88 ns on 6 endpoints, and the whole run's slack check finds no recovery or removal
 miss.
@@ -80,6 +80,11 @@ Open, each with its row in `signoff/pending` where the sign-off command judges i
   data_high.write_data[62]). The routed ECO swaps flavours only, and a hold buffer needs the router again.
 - Slew. Three pins on one net, that of egress 1's sram_write_strb[3] register, exceed the 320 ps limit at SS (worst
   343 ps) in both modes. The routed wire is longer than the placement estimate, and a repair needs the router again.
+- Clock slew. Once routed, 13 of 40,249 clock pins exceed 60 ps at TT (worst 63.5 ps, at egress 1's
+  data_low.write_data[26] register). The project's clock check read 57.2 ps on the tree's placement estimate.
+- Exceptions. The sign-off command finds that 8 of the 38 exceptions match no path in any mode, all in the shift SDC
+  (the reset-pin bounds into the APB bridge's synchronizers and the held-register bounds). Its early check passes
+  the same SDC on the placed database, and the cause is not yet traced.
 - The rtl check. 1,472 RTL registers and 1,324 registers of the final netlist have no partner, and 7,294 of 38,998
   registers and 40 SRAM inputs are reported as differing from the RTL. The netlist's unpaired registers carry
   names whose two indices are the other way round from the RTL's, for arrays that Yosys maps from memories (tag_pred
