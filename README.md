@@ -16,9 +16,10 @@ flavour-swap ECO and the finish stage to GDS. The sign-off command was run on it
 routing check alone and every other check together, and a whole run was started after them. Eighteen checks passed
 and three had nothing to judge. Routing, drc, lvs, rtl, electrical, slack, clocks and exceptions failed, and ir,
 levels, goals, faults and record had not ended in the second part when these figures were taken. Their misses stand
-in `signoff/pending`, and nothing is signed off. The whole run, started with the corrected shift SDC of commit 395b7c5
-and the pending list of that time (without the clocks and exceptions rows), had not ended either, so there is no
-verdict of a whole run yet.
+in `signoff/pending`, and nothing is signed off. The whole run, started with the corrected shift SDC of commit
+395b7c5 and the pending list of that time (without the clocks and exceptions rows), had not ended either, so there
+is no verdict of a whole run yet. `runs/signoff.csv` holds the routing part's figures only, since the other part
+records its figures when it ends.
 
 RTL freeze is declared at commit a39952f, the last change to `rtl/`. The routed runs called for no RTL change, and
 the misses left lie in routing, the register pairing of the rtl check and the last picoseconds of timing. Later RTL
