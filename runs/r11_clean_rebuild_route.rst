@@ -167,7 +167,13 @@ Later in the second part, sdc (21 of 21) and constrained (19 of 19) passed at 12
 
 The early check passes the same shift SDC on the placed database, and the cause of the exceptions miss is not yet
 traced. Antenna is not applicable (the kit has no antenna rules), and rebuilt and frozen have nothing listed. The
-checks ir, levels, goals, faults and record had not ended when this record was written, nor had the whole run. Slack:
+second part then ended with SIGNOFF FAIL (its own pending list was r10's), and wrote runs/signoff.csv. Goals passed,
+levels, faults and record had nothing to judge, and ir failed:
+
+    fail drop/VDD: 3.2329 % (at most 3), 22.6 mV at g_egress[0].u_egress.data_low.array (163.966, 168.144)
+    fail drop/VSS: 3.2286 % (at most 3), 22.6 mV at g_egress[0].u_egress.data_low.array (163.966, 167.76)
+
+The whole run had not ended when this record was written. Slack:
 
     fail hold/func/FF: -0.000563 ns (at least 0), g_egress[1].u_egress.data_lane[126]_reg/QN to
       g_egress[1].u_egress.data_high.write_data[62]_reg/D; 1 of 82439 endpoints miss, by 0.000563 ns in all
@@ -206,5 +212,5 @@ Not done
 - The router's passes that work on violations only, and with them the routing, LVS and DRC misses.
 - A hold buffer for the 0.6 ps miss and a slew repair on one net, which need the router again.
 - The trace of the rtl check's unpaired registers.
-- The clock slew at TT on 13 pins, and the trace of the exceptions miss.
+- The clock slew at TT on 13 pins, the IR drop at the egress SRAMs, and the trace of the exceptions miss.
 - A whole sign-off run that has ended, and with it the run's verdict.

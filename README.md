@@ -13,13 +13,12 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 
 The base revision has been rebuilt from synthesis and routed in two passes of the detailed router (run r11), with a
 flavour-swap ECO and the finish stage to GDS. The sign-off command was run on it in two parts with `--record`, the
-routing check alone and every other check together, and a whole run was started after them. Eighteen checks passed
-and three had nothing to judge. Routing, drc, lvs, rtl, electrical, slack, clocks and exceptions failed, and ir,
-levels, goals, faults and record had not ended in the second part when these figures were taken. Their misses stand
-in `signoff/pending`, and nothing is signed off. The whole run, started with the corrected shift SDC of commit
-395b7c5 and the pending list of that time (without the clocks and exceptions rows), had not ended either, so there
-is no verdict of a whole run yet. `runs/signoff.csv` holds the routing part's figures only, since the other part
-records its figures when it ends.
+routing check alone and every other check together, which wrote `runs/signoff.csv`. Nineteen checks passed and six
+had nothing to judge. Routing, drc, lvs, rtl, electrical, slack, clocks, exceptions and ir failed, and their misses
+stand in `signoff/pending`. Nothing is signed off. A whole run, started later with the corrected shift SDC of commit
+395b7c5 and the pending list of that time (without the clocks, exceptions and ir rows), had not ended when these
+figures were taken, so there is no verdict of a whole run yet. The recorded setup_slack_ns (-3.88 ns) is the shift
+recovery miss that commit 395b7c5 corrects.
 
 RTL freeze is declared at commit a39952f, the last change to `rtl/`. The routed runs called for no RTL change, and
 the misses left lie in routing, the register pairing of the rtl check and the last picoseconds of timing. Later RTL
@@ -56,7 +55,7 @@ commit e9bafbc. `make ci` on a clean clone of commit d53fe90 passed in 49 minute
 | port registers around the mean clock arrival | within 47.2 ps at every corner | 36.3 ps at SS, 24.6 at TT, 17.6 at FF | project's clock check, r11 tree |
 | clock pin slew at TT | at most 60 ps | 57.2 ps | project's clock check, r11 tree |
 | SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | project's cell check, r11 |
-| static IR drop per rail | at most 3% | not ended in r11's sign-off run when these figures were taken | r11 sign-off run |
+| static IR drop per rail | at most 3% | 3.23% on VDD and on VSS, worst at egress 0's data_low SRAM, at 143 mW | r11 sign-off run |
 | router violations | 0 | 8,556 after two passes (594 shorts, 11 cut shorts) | r11 route |
 | DRC | clean | 10 judged rules broken, 156 markers on 135 of 675 windows | r11 sign-off run |
 | LVS | clean | 254 shorts; the other 6 items pass | r11 sign-off run |
@@ -67,7 +66,7 @@ floorplan targets, the setup bar at placement, the clock tree targets (slew and 
 (utilization and SLVT share) on r11. On r11's final netlist the scan flush passed all 17 chains and the four-state
 reset test found no unknown control output, and each failed on its broken copy. In r11's sign-off run, lock, design,
 bench, coverage, mutants, gatesim, size, structure, equiv, crossings, placement, macros, grid, parasitics, corners,
-power, sdc and constrained passed. The shift SDC of commit 395b7c5 bounds apb_rst_n into the APB bridge's synchronizers by one shift
+power, sdc, constrained and goals passed. The shift SDC of commit 395b7c5 bounds apb_rst_n into the APB bridge's synchronizers by one shift
 period from the pin, as r11's flow already did for noc_rst_n. The first part of the sign-off run, on the SDC before
 it, missed recovery there by 3.88 ns on 6 endpoints, and the whole run's slack check finds no recovery or removal
 miss.
@@ -86,6 +85,8 @@ Open, each with its row in `signoff/pending` where the sign-off command judges i
 - Exceptions. The sign-off command finds that 8 of the 38 exceptions match no path in any mode, all in the shift SDC
   (the reset-pin bounds into the APB bridge's synchronizers and the held-register bounds). Its early check passes
   the same SDC on the placed database, and the cause is not yet traced.
+- IR drop. The static drop reaches 3.23% on VDD and on VSS (limit 3%) at egress 0's data_low SRAM, at 143 mW of
+  workload power with 1.5 mW for each SRAM. The grid over the egress SRAM column has not been strengthened.
 - The rtl check. 1,472 RTL registers and 1,324 registers of the final netlist have no partner, and 7,294 of 38,998
   registers and 40 SRAM inputs are reported as differing from the RTL. The netlist's unpaired registers carry
   names whose two indices are the other way round from the RTL's, for arrays that Yosys maps from memories (tag_pred
