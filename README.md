@@ -84,7 +84,8 @@ Open, each with its row in `signoff/pending` where the sign-off command judges i
   data_low.write_data[26] register). The project's clock check read 57.2 ps on the tree's placement estimate.
 - Exceptions. The sign-off command finds that 8 of the 38 exceptions match no path in any mode, all in the shift SDC
   (the reset-pin bounds into the APB bridge's synchronizers and the held-register bounds). Its early check passes
-  the same SDC on the placed database, and the cause is not yet traced.
+  the same SDC on the placed database, and the cause is not yet traced. This miss has no row in `signoff/pending`,
+  because CI's early check judges the same item and passes, and a row under which nothing fails fails there.
 - IR drop. The static drop reaches 3.23% on VDD and on VSS (limit 3%) at egress 0's data_low SRAM, at 143 mW of
   workload power with 1.5 mW for each SRAM. The grid over the egress SRAM column has not been strengthened.
 - The rtl check. 1,472 RTL registers and 1,324 registers of the final netlist have no partner, and 7,294 of 38,998
