@@ -26,6 +26,15 @@ foreach cell $dont_use {
 read_slang --keep-hierarchy --ignore-assertions --top $design {*}$::env(DESIGN_FILES)
 hierarchy -check -top $design
 
+# Arrays that Yosys takes for memories are mapped to registers word by word before synthesis, so that each flop is
+# named after its word and bit (tag_pred[20][3]_reg). Left to synth, memory sharing and widening reshaped them: r11's
+# netlist named tag_pred's 32 words of 5 bits as [0..3][0..39], and the rtl check paired 1,472 RTL registers with none.
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # The units keep their hierarchy until mapping is done, so that every cell's name starts with its unit.
 foreach unit $synth_units {
   setattr -mod -set keep_hierarchy 1 $unit*

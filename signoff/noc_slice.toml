@@ -25,6 +25,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after global placement; the RTL ties scan_out low"
 
+[[retimed]]
+registers = ["g_row[1].g_middle.u_switch.g_middle_row.u_own_hdr.in_data[51]", "g_row[1].g_middle.u_switch.g_middle_row.u_own_data.in_data[149]", "g_row[2].g_middle.u_switch.g_middle_row.u_own_hdr.in_data[52]", "g_row[2].g_middle.u_switch.g_middle_row.u_own_data.in_data[150]", "g_row[2].g_middle.u_switch.g_middle_row.u_outer_hdr.in_data[51]", "g_row[2].g_middle.u_switch.g_middle_row.u_outer_hdr.in_data[52]", "g_row[2].g_middle.u_switch.g_middle_row.u_outer_data.in_data[149]", "g_row[2].g_middle.u_switch.g_middle_row.u_outer_data.in_data[150]", "egress_hdr_flit[104]", "egress_hdr_flit[210]", "egress_hdr_flit[211]", "egress_hdr_flit[264]", "egress_data_flit[300]", "egress_data_flit[602]", "egress_data_flit[603]", "egress_data_flit[754]"]
+reason = "these registers carry the port field of flits from one row only, which the port sets to its constant index, so synthesis replaces them with that constant"
+
 [[allow]]
 what = "constant_output"
 names = ["m0_araddr[0]", "m0_araddr[1]", "m0_araddr[2]", "m0_araddr[3]", "m0_awaddr[0]", "m0_awaddr[1]", "m0_awaddr[2]", "m0_awaddr[3]", "m1_araddr[0]", "m1_araddr[1]", "m1_araddr[2]", "m1_araddr[3]", "m1_awaddr[0]", "m1_awaddr[1]", "m1_awaddr[2]", "m1_awaddr[3]"]
