@@ -1999,6 +1999,100 @@ module noc_slice_tb;
                      channel, last_cycle - release_cycle));
   endtask
 
+  // A read and a write of class 2 queue next to each other in age while both outputs are held full, and a group
+  // limit of 1 leaves age alone to order them. A class 0 request of the same port and direction takes the first
+  // entry where the second is wanted. Both outputs reopen in one cycle, and the older must reach the pins first.
+  task automatic age_pair_round(int channel, int read_port, int read_entry, int write_port, int write_entry,
+                                bit write_first, int parity, int round);
+    logic [39:0] base [4];
+    logic [39:0] read_addr;
+    logic [39:0] write_addr;
+    int filler;
+    int read_cycle;
+    int write_cycle;
+    string what;
+    for (int port = 0; port < 4; port++)
+      base[port] = pages[port] + 40'(round * 2048);
+    filler = 0;
+    while (filler == read_port || filler == write_port)
+      filler++;
+    set_hold(channel, 1'b1, 1'b1, 1'b0, 1'b0);
+
+    // grant register and both outputs filled
+    /* verilator unroll_disable */
+    for (int count = 0; count < 3; count++) begin
+      push_read(filler, 6'd1, on_channel(base[filler] + 40'(count * 128), channel), 4'd0, 4'd0);
+      push_write(filler, 6'd1, on_channel(base[filler] + 40'(1024 + count * 128), channel), 4'd0, 4'd0, 0);
+    end
+    wait_cycles(24);
+
+    // first entries taken at class 0
+    if (read_entry == 1)
+      push_read(read_port, 6'd1, on_channel(base[read_port] + 40'(512), channel), 4'd0, 4'd0);
+    if (write_entry == 1)
+      push_write(write_port, 6'd1, on_channel(base[write_port] + 40'(1536), channel), 4'd0, 4'd0, 0);
+    wait_cycles(12);
+
+    // the pair, older first
+    read_addr = on_channel(base[read_port] + 40'(640), channel);
+    write_addr = on_channel(base[write_port] + 40'(1664), channel);
+    if (write_first)
+      push_write(write_port, 6'd2, write_addr, 4'd0, 4'd15, 0);
+    else
+      push_read(read_port, 6'd2, read_addr, 4'd0, 4'd15);
+    wait_cycles(12);
+    if (write_first)
+      push_read(read_port, 6'd2, read_addr, 4'd0, 4'd15);
+    else
+      push_write(write_port, 6'd2, write_addr, 4'd0, 4'd15, 0);
+    wait_cycles(20 + parity);
+
+    clear_log();
+    model.log_enable = 1'b1;
+    set_hold(channel, 1'b0, 1'b0, 1'b0, 1'b0);
+    drain("age pair", 1000);
+    model.log_enable = 1'b0;
+    read_cycle = 0;
+    write_cycle = 0;
+    for (int index = 0; index < model.log_cycle.size(); index++) begin
+      if (!model.log_write[index] && model.log_port[index] == read_port && model.log_addr[index] == read_addr)
+        read_cycle = model.log_cycle[index];
+      if (model.log_write[index] && model.log_port[index] == write_port && model.log_addr[index] == write_addr)
+        write_cycle = model.log_cycle[index];
+    end
+    what = $sformatf("age pair on channel %0d, %s, release parity %0d", channel,
+                     write_first ? $sformatf("write of port %0d entry %0d then read of port %0d entry %0d", write_port,
+                                             write_entry, read_port, read_entry)
+                                 : $sformatf("read of port %0d entry %0d then write of port %0d entry %0d", read_port,
+                                             read_entry, write_port, write_entry),
+                     parity);
+    if (read_cycle == 0 || write_cycle == 0)
+      fail($sformatf("%s: the pair was not logged at the pins (read %0d, write %0d)", what, read_cycle, write_cycle));
+    else if ((write_cycle < read_cycle) != write_first)
+      fail($sformatf("%s: the younger reached the pins first (read at %0d, write at %0d)", what, read_cycle,
+                     write_cycle));
+  endtask
+
+  task automatic age_pairs(int channel, int first_round);
+    int round;
+    round = first_round;
+    /* verilator unroll_disable */
+    for (int read_port = 0; read_port < 4; read_port++) begin
+      for (int read_entry = 0; read_entry < 2; read_entry++) begin
+        for (int write_port = 0; write_port < 4; write_port++) begin
+          for (int write_entry = 0; write_entry < 2; write_entry++) begin
+            for (int order = 0; order < 2; order++) begin
+              for (int parity = 0; parity < 2; parity++) begin
+                age_pair_round(channel, read_port, read_entry, write_port, write_entry, order == 1, parity, round);
+                round++;
+              end
+            end
+          end
+        end
+      end
+    end
+  endtask
+
   // header lane of a port at an egress: the outer row, the own row, or the cross link
   function automatic int lane_at(int port, int channel);
     if (port == ((channel == 0) ? 0 : 3))
@@ -2088,6 +2182,12 @@ module noc_slice_tb;
     long_run_round(0, 9, 17);
     mixed_round(0, 12);
     mixed_round(1, 13);
+
+    // age order, reads against writes
+    apb_write(GROUP_LIMIT, 32'd1, 1'b0);
+    apb_write(AGE_LIMIT, 32'd255, 1'b0);
+    age_pairs(0, 200);
+    age_pairs(1, 460);
 
     // class of a request in its first cycle in the queue
     apb_write(AGE_LIMIT, 32'd255, 1'b0);
@@ -2426,7 +2526,7 @@ module noc_slice_tb;
         test_wstall(seed);
       end
       "qos": begin
-        watchdog_limit = 40000;
+        watchdog_limit = 100000;
         test_qos(seed);
       end
       "reset": begin
