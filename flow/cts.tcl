@@ -43,7 +43,10 @@ foreach inst [$block getInsts] {
 
 # Low-Vt tree buffers keep the insertion delay short, and with it the derated part of every path.
 set clock_buffer BUFx12f_ASAP7_75t_L
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets
+# Leaf clusters of at most 20 sinks within 40 um: with the builder's own choice (30 sinks within 50 um) r11's worst
+# clock pin slew was 59.9 ps at TT on the placement estimate and 63.5 ps once routed, against a limit of 60 ps.
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 40
 
 # Each SRAM clock pin goes onto the leaf within reach whose clock arrives closest to the mean arrival at the
 # registers that feed the SRAM, at the slow corner.
@@ -188,6 +191,7 @@ write_stage cts_setup
 # Repair skips a net under case analysis, so scan_en is freed for hold repair and the scan paths get it too. It
 # stays held for setup repair, where its noc_clk budget would reach the apb_clk clock gates as a false crossing.
 # A hold margin of 15 ps for routing: r10, repaired with 5 ps here, missed hold at FF by up to 18.7 ps once routed.
+# With 20 ps, hold buffers on the s3_rready paths took their setup to -29.9 ps at SS (r12's first tree).
 unset_case_analysis [get_ports scan_en]
 set hold_margin 15
 repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal -verbose

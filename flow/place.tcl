@@ -57,7 +57,9 @@ estimate_parasitics -placement
 # 38,500 scan flop and 1,100 clock gate pins would break the slew limit in every mode, and in r10 test_mode's
 # die-wide net reached 1.28 ns at 47 pins.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+# Slew and capacitance are repaired with a margin of 20% for routing: r11, repaired without one, had 3 pins at
+# 343 ps against the 320 ps limit at SS once routed, on a register's net to an SRAM's write strobes.
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 write_stage repair_design
 

@@ -38,12 +38,26 @@ set schedule {
   {7 -5 8 8 32 16 0.95 0 0}
   {7 -6 8 8 32 16 0.95 0 0}
 }
-if {[info exists ::env(ROUTE_DEADLINE)]} {
-  set deadline $::env(ROUTE_DEADLINE)
+# ROUTE_STEPS picks passes of that schedule by index from 0, in the order given, and also runs them one at a time.
+# r11's second pass left 8,556 violations, mostly on M2 and M3, after 77 min, and the third reroutes every net
+# again; '0 1 3 4 5 6 7 8 9' goes from the second to the passes that reroute only around violations.
+set steps [lrange $schedule 0 [expr {$passes - 1}]]
+if {[info exists ::env(ROUTE_STEPS)]} {
+  set steps {}
+  foreach index $::env(ROUTE_STEPS) {
+    if {![string is integer -strict $index] || $index < 0 || $index >= [llength $schedule]} {
+      error "ROUTE_STEPS: no pass $index in the schedule of [llength $schedule]"
+    }
+    lappend steps [lindex $schedule $index]
+  }
+  set steps [lrange $steps 0 [expr {$passes - 1}]]
+}
+if {[info exists ::env(ROUTE_DEADLINE)] || [info exists ::env(ROUTE_STEPS)]} {
+  set deadline [expr {[info exists ::env(ROUTE_DEADLINE)] ? $::env(ROUTE_DEADLINE) : [clock seconds] + 86400 * 365}]
   detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1 -single_step_dr
   set ran 0
   set last 0
-  foreach step [lrange $schedule 0 [expr {$passes - 1}]] {
+  foreach step $steps {
     set now [clock seconds]
     if {$ran > 0 && $now + $last > $deadline} {
       puts "route: pass [expr {$ran + 1}] not started, since the last one took [expr {$last / 60}] min and the deadline is [expr {($deadline - $now) / 60}] min away"
@@ -59,7 +73,7 @@ if {[info exists ::env(ROUTE_DEADLINE)]} {
     }
   }
   drt::step_end
-  puts "route: $ran passes ran (ROUTE_PASSES=$ran repeats this run without a deadline)"
+  puts "route: $ran passes ran (ROUTE_PASSES=$ran with the same ROUTE_STEPS repeats this run without a deadline)"
 } else {
   # the router counts its passes from 0, and -droute_end_iter names the last one
   detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 1 \
