@@ -80,12 +80,12 @@ $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.md5
 # third of its speed.
 ROUTE_ALLOCATOR := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 
-# ROUTE_PASSES=N stops the router after N passes, ROUTE_THREADS sets its thread count and ROUTE_DEADLINE (see
-# flow/route.tcl) stops it between passes. They are not part of the stage's stamp, so a change of them alone
-# starts nothing.
+# ROUTE_PASSES=N stops the router after N passes, ROUTE_THREADS sets its thread count, ROUTE_DEADLINE (see
+# flow/route.tcl) stops it between passes and ROUTE_STEPS picks the passes. They are not part of the stage's
+# stamp, so a change of them alone starts nothing.
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.md5
-	$(call flow_run,route,env $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) $(if $(ROUTE_PASSES),ROUTE_PASSES=$(ROUTE_PASSES)) $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) $(if $(ROUTE_DEADLINE),ROUTE_DEADLINE=$(ROUTE_DEADLINE)) openroad -no_init -exit flow/route.tcl)
+	$(call flow_run,route,env $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) $(if $(ROUTE_PASSES),ROUTE_PASSES=$(ROUTE_PASSES)) $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) $(if $(ROUTE_DEADLINE),ROUTE_DEADLINE=$(ROUTE_DEADLINE)) $(if $(ROUTE_STEPS),ROUTE_STEPS="$(ROUTE_STEPS)") openroad -no_init -exit flow/route.tcl)
 
 # repair on the routed database: extraction in a session of its own, then the repair and its routing
 # ECO_MOVES=vt_swap repairs setup by threshold flavour alone and leaves the wires (flow/eco.tcl). It is not part of

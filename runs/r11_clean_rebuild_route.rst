@@ -165,15 +165,15 @@ Later in the second part, sdc (21 of 21) and constrained (19 of 19) passed at 12
       constraints/noc_slice_shift.sdc:85, set_false_path at constraints/noc_slice_shift.sdc:87, set_max_delay at
       constraints/noc_slice_shift.sdc:90 and 3 more
 
-The early check passes the same shift SDC on the placed database, and the cause of the exceptions miss is not yet
-traced. Antenna is not applicable (the kit has no antenna rules), and rebuilt and frozen have nothing listed. The
+The early check passes the same shift SDC on the placed database, and the whole run below, on the SDC of 395b7c5,
+passes the exceptions check. Antenna is not applicable (the kit has no antenna rules), and rebuilt and frozen have nothing listed. The
 second part then ended with SIGNOFF FAIL (its own pending list was r10's), and wrote runs/signoff.csv. Goals passed,
 levels, faults and record had nothing to judge, and ir failed:
 
     fail drop/VDD: 3.2329 % (at most 3), 22.6 mV at g_egress[0].u_egress.data_low.array (163.966, 168.144)
     fail drop/VSS: 3.2286 % (at most 3), 22.6 mV at g_egress[0].u_egress.data_low.array (163.966, 167.76)
 
-The whole run had not ended when this record was written. Slack:
+The slack items of the first part:
 
     fail hold/func/FF: -0.000563 ns (at least 0), g_egress[1].u_egress.data_lane[126]_reg/QN to
       g_egress[1].u_egress.data_high.write_data[62]_reg/D; 1 of 82439 endpoints miss, by 0.000563 ns in all
@@ -206,11 +206,30 @@ indices fit either way, the names pair the wrong bits, which the check reports a
 such as tag_alloc_onehot (128 bits) appear under the same names on both sides and still do not pair, which was not
 traced further. The other 104 netlist registers have generated names.
 
+Whole run
+---------
+
+A whole run, `signoff run signoff/noc_slice.toml -j 12 --record`, was then made on the finished database with the
+configuration, sources and pending list of commit 9744087 (the shift SDC of 395b7c5), in 3 h 3 min. It ended:
+
+    SIGNOFF OPEN noc_slice (not signed off): 20 passed; open: rtl, routing, ir, drc, lvs, slack, clocks, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every failed item stands in signoff/pending, with the figures of the two parts above: routing (3 of 35 items, 8,556
+router markers), drc (10 rules, 156 markers), lvs (254 shorts), rtl (7,294 registers and 40 SRAM inputs), slack
+(hold -0.6 ps at FF in both modes), electrical (3 slew pins at SS, 343 ps), clocks (13 pins at 63.5 ps at TT) and ir
+(3.23% on each rail). Setup is met (+4.3 ps) and the shift recovery miss of the first part is gone. The exceptions
+check passed all 3 items, so the 8 unmatched exceptions of the first part came with the SDC of e9bafbc. The run
+rewrote runs/signoff.csv (setup_slack_ns now +0.004259). Lock passed against the locked limits, and the wall times
+of its checks ranged from 2 s (design) to 10,968 s (routing, started late behind the timing audits).
+
+The rtl check's unpaired registers were traced after this run (runs/r12): synthesis's memory passes reshaped the
+arrays, so that tag_pred's 32 words of 5 bits came out as [0..3][0..39]. The netlist of r12, whose synthesis maps
+them word by word, passes the check.
+
 Not done
 --------
 
 - The router's passes that work on violations only, and with them the routing, LVS and DRC misses.
 - A hold buffer for the 0.6 ps miss and a slew repair on one net, which need the router again.
-- The trace of the rtl check's unpaired registers.
-- The clock slew at TT on 13 pins, the IR drop at the egress SRAMs, and the trace of the exceptions miss.
-- A whole sign-off run that has ended, and with it the run's verdict.
+- The clock slew at TT on 13 pins and the IR drop at the egress SRAMs.

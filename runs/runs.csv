@@ -22,3 +22,6 @@ r11b,78c33fd,clock tree,243.0x267.3,,,-9.7,-0.010,9.3,,,,estimated parasitics; 9
 r11c,78c33fd,global route,243.0x267.3,,,-71.4,,4.2,0,,,global-route estimate; no repair at this stage
 r11d,78c33fd,detailed route,243.0x267.3,,,-75.7,,-0.6,,8556,,two router passes on r11c (ROUTE_PASSES=1 then ran two); 14 threads; flow timing on the router's extraction
 r11e,e9bafbc,routed ECO,243.0x267.3,47.7,,5.2,,-0.6,,8556,,1154 R to L swaps with no wire changed; flow timing; finished with the output net names swapped; see r11
+r12a,977da8b,placement,243.0x267.3,43.4,134941,-4.0,-0.014,29.2,,,23994,clean build; memory arrays mapped before synthesis; M7 straps at 10.8 um; slew and capacitance margins 20%; see r12
+r12b,977da8b,clock tree,243.0x267.3,,,-6.6,-0.012,11.0,,,,estimated parasitics; 8922 tree and 118 setup buffers; 8161 func hold buffers; leaf clusters of 20 sinks within 40 um
+r12c,977da8b,global route,243.0x267.3,,,-58.0,,-6.3,0,,,global-route estimate; no repair at this stage; 3 hold failures at FF

@@ -25,7 +25,7 @@ noc_slice,hold_slack_ns,-0.000563
 noc_slice,max_delays_ns,10.943
 noc_slice,period_ns,0.943
 noc_slice,power_mw,143.42
-noc_slice,setup_slack_ns,-3.88078
+noc_slice,setup_slack_ns,0.004259
 noc_slice,synth_cells,134355
 noc_slice,timed_endpoints,167290
 noc_slice,wire_length_um,1.19531e+06
