@@ -39,6 +39,7 @@ if {$floating > 0} {
 # port's name stays with the logic. In Verilog that net is the port, which makes a loop through every such buffer,
 # so the two names are swapped before anything is written.
 set swapped 0
+set renamed 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || ![string match port_buffer_net_* [$net getName]]} {
@@ -46,12 +47,18 @@ foreach bterm [$block getBTerms] {
   }
   set inner [$net getName]
   set logic [$block findNet [$bterm getName]]
+  # no net holds the port's name where a repair renamed the logic side (apb_pslverr9059 in r12)
+  if {$logic eq "NULL"} {
+    $net rename [$bterm getName]
+    incr renamed
+    continue
+  }
   $logic rename ${inner}_swap
   $net rename [$bterm getName]
   $logic rename $inner
   incr swapped
 }
-puts "output port nets renamed: $swapped"
+puts "output port nets swapped: $swapped, renamed: $renamed"
 
 write_stage final
 write_def $build_dir/final.def
