@@ -86,18 +86,13 @@ set_false_path -hold -from [get_ports apb_rst_n] \
 set_max_delay 10000 -ignore_clock_latency -from [get_ports noc_rst_n] -to [get_pins u_apb_bridge.u_noc_running.*/*SETN]
 # Its release is resynchronized in apb_clk, so it needs no removal check.
 set_false_path -hold -from [get_ports noc_rst_n] -to [get_pins u_apb_bridge.u_noc_running.*/*SETN]
-# With scan_en held high every flop takes its scan input, and the chains keep to one clock, so the held and result
-# registers reach the other clock only while the flow leaves scan_en free. Their bounds stand only then: with scan_en
-# held, r11's sign-off run found that they matched no path.
-if {[info exists ::flow_scan_enable_free]} {
-  # The held write, address and data change only between accesses and are read in noc_clk two synchronizer stages
-  # after the request phase, so one noc_clk period bounds them.
-  set_max_delay 943 -ignore_clock_latency -from [get_cells u_apb_bridge.held_*] -to [get_clocks noc_clk]
-  # They are stable when read, so they have no hold check.
-  set_false_path -hold -from [get_cells u_apb_bridge.held_*] -to [get_clocks noc_clk]
-  # The result is held until the next request and read in apb_clk two synchronizer stages after the served phase,
-  # bound to one noc_clk period in the same way.
-  set_max_delay 943 -ignore_clock_latency -from [get_cells u_apb_bridge.result_*] -to [get_clocks apb_clk]
-  # It is stable when read, so it has no hold check.
-  set_false_path -hold -from [get_cells u_apb_bridge.result_*] -to [get_clocks apb_clk]
-}
+# The held write, address and data change only between accesses and are read in noc_clk two synchronizer stages
+# after the request phase, so one noc_clk period bounds them.
+set_max_delay 943 -ignore_clock_latency -from [get_cells u_apb_bridge.held_*] -to [get_clocks noc_clk]
+# They are stable when read, so they have no hold check.
+set_false_path -hold -from [get_cells u_apb_bridge.held_*] -to [get_clocks noc_clk]
+# The result is held until the next request and read in apb_clk two synchronizer stages after the served phase,
+# bound to one noc_clk period in the same way.
+set_max_delay 943 -ignore_clock_latency -from [get_cells u_apb_bridge.result_*] -to [get_clocks apb_clk]
+# It is stable when read, so it has no hold check.
+set_false_path -hold -from [get_cells u_apb_bridge.result_*] -to [get_clocks apb_clk]
