@@ -25,3 +25,5 @@ r11e,e9bafbc,routed ECO,243.0x267.3,47.7,,5.2,,-0.6,,8556,,1154 R to L swaps wit
 r12a,977da8b,placement,243.0x267.3,43.4,134941,-4.0,-0.014,29.2,,,23994,clean build; memory arrays mapped before synthesis; M7 straps at 10.8 um; slew and capacitance margins 20%; see r12
 r12b,977da8b,clock tree,243.0x267.3,,,-6.6,-0.012,11.0,,,,estimated parasitics; 8922 tree and 118 setup buffers; 8161 func hold buffers; leaf clusters of 20 sinks within 40 um
 r12c,977da8b,global route,243.0x267.3,,,-58.0,,-6.3,0,,,global-route estimate; no repair at this stage; 3 hold failures at FF
+r12d,977da8b,detailed route,243.0x267.3,,,-59.1,,-8.4,,0,,six router passes by ROUTE_STEPS 0 1 3 4 5 6 7 8 9 on r12c; 12 threads; flow timing on the router's extraction
+r12e,977da8b,routed ECO,243.0x267.3,,,5.6,,-8.4,,0,,1334 R to L swaps with no wire changed; flow timing; 22 hold failures at FF, most on scan paths; finished with 8cb1696; see r12

@@ -11,36 +11,34 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 
 ## Status
 
-The base revision has been rebuilt from synthesis and routed in two passes of the detailed router (run r11), with a
-flavour-swap ECO and the finish stage to GDS. A whole sign-off run on it, with the configuration and sources of
-commit 9744087, ended SIGNOFF OPEN after 3 hours. Twenty checks passed and six had nothing to judge. Rtl, routing,
-ir, drc, lvs, slack, clocks and electrical failed, and each miss stands in `signoff/pending`. Nothing is signed off.
-The run wrote `runs/signoff.csv`.
+The base revision has been rebuilt twice from synthesis. Run r11 was routed in two passes of the detailed router and
+finished to GDS, and a whole sign-off run on it, with the configuration and sources of commit 9744087, ended SIGNOFF
+OPEN after 3 hours. Twenty checks passed, six had nothing to judge, and rtl, routing, ir, drc, lvs, slack, clocks
+and electrical failed. That run wrote `runs/signoff.csv`.
 
-The flow has since been changed for four of those misses (commits 5e35b73 to 977da8b, runs/r12). Synthesis keeps the
-RTL's register names for the rtl check, the M7 straps stand at half the pitch for the IR drop, placement repairs
-slew and capacitance with a margin, and the clock tree's leaf clusters are smaller. Run r12 rebuilds the base with
-these changes. Its synthesized netlist passes the rtl check, and the project's own grid analysis at placement reads
-a drop of 2.18% against 3.31% on r11's grid. At this commit r12 was still in the router, so no sign-off check has
-judged its layout.
+Run r12 rebuilt the base with the flow of commits 5e35b73 to 8cb1696 (runs/r12). Synthesis keeps the RTL's register
+names, the M7 straps stand at half the pitch, placement repairs slew and capacitance with a margin, the clock tree's
+leaf clusters are smaller, and the router goes on to its passes that work on violations only. r12's router left no
+violation after six passes. A whole sign-off run on r12 had not ended at this commit. In it, rtl, drc, lvs and
+electrical found nothing failing, so their rows left `signoff/pending`, and slack failed on setup at SS by 3.1 ps
+(3 endpoints) and on hold at FF by 8.4 ps (22 endpoints, most of them scan paths). Routing, clocks, ir and
+exceptions had not been judged. That run read the shift SDC of commit d33137c, which had taken the APB bridge's held
+and result bounds out of sign-off's shift mode, and it failed shift hold by up to 215 ps on those paths. Commit
+8aec570 puts the bounds back. Nothing is signed off.
 
 RTL freeze is declared at commit a39952f, the last change to `rtl/`. The routed runs called for no RTL change, and
-the misses left lie in routing, the register pairing of the rtl check and the last picoseconds of timing. Later RTL
-changes need a reason from a report, a review or a failing test. The outline is frozen at a 243.0 x 267.3 um core
-(1.1 tall to 1 wide, 43.5% at placement and 47.7% with the tree, repair and port buffers) in a die of 245.7 x 270.0
-um, 66,339 um2.
+the misses left lie in the flow and the last picoseconds of timing. Later RTL changes need a reason from a report, a
+review or a failing test. The outline is frozen at a 243.0 x 267.3 um core (1.1 tall to 1 wide, 43.4% at placement
+and 47.3% with the tree, repair and port buffers in r12) in a die of 245.7 x 270.0 um, 66,339 um2.
 
 The router needs more memory than this machine's 47 GiB for this block. It holds every worker of a batch until the
-batch ends, and a batch covers about a quarter of the die. r11 ran with a 64 GB swap file, outside the repository,
-and peaked at 47.8 GB. Its first pass took 53 minutes on 14 threads and left 59,638 violations, and its second 77
-minutes and left 8,556. The passes after these work on violations only, and were not run. r12's router, on 12
-threads, took 40 minutes for its first pass (62,918 violations) and 61 for its second (9,014), and then goes on to
-the passes that work on violations only.
+batch ends, and a batch covers about a quarter of the die. r11 and r12 ran with a 64 GB swap file, outside the
+repository, and peaked at 47.8 and 45.7 GB. r12's router, on 12 threads, took 40 minutes for its first pass (62,918
+violations), 61 for its second (9,014) and 31 for the four that followed, which left none.
 
-The figures come from r11: RTL of a39952f, placed, clocked and routed with the flow of commit 78c33fd, repaired with
-the same, finished with that of commit e9bafbc, and judged by the whole sign-off run with the configuration and
-sources of commit 9744087. Figures marked r12 come from the flow of commit 977da8b. `make ci` on a clean clone of
-commit 977da8b passed in 42 minutes.
+The figures come from r12 (RTL of a39952f, the flow of commit 977da8b to the routed ECO and 8cb1696 for the finish,
+and the sign-off run of 8cb1696 where it had ended), except where r11 is named, whose figures come from its whole
+sign-off run. `make ci` on a clean clone of commit 3511e98 passed in 38 minutes.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -49,77 +47,61 @@ commit 977da8b passed in 42 minutes.
 | mixed beats per kcycle | at least 3900 | 4001 | bench, test=workload |
 | request latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
 | response latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
-| coverage, lines and branches | at least 90% | 99.8% and 99.8% | signoff coverage, r11 |
-| mutants caught, all and control | 85% and 70% | 96.7% and 90% (second draw 29 of 30 and 18 of 20, runs/v05) | signoff mutants, r11 |
-| cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 134,369 | synthesis |
-| starting utilization | 44% | 43.5% in a 243.0 x 267.3 um core, with the scan flops and port buffers | placement, r11 |
-| final utilization | at most 48% | 47.7% | project's cell check, r11 |
-| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -3.6 ps, TNS -7.3 ps (r11); -5.4 ps in the CI run of 3472fdf | placement |
-| setup at SS, routed | 0 | +4.3 ps, no failing endpoint; worst from s1_rready into a reorder data register | r11 whole sign-off run |
-| hold at SS, TT and FF, routed | 0 | -0.6 ps at FF on 1 endpoint (func and shift); +25.6 ps at SS and +14.1 ps at TT | r11 whole sign-off run |
+| coverage, lines and branches | at least 90% | 99.8% and 99.8% | signoff coverage, r12 run |
+| mutants caught, all and control | 85% and 70% | 96.7% and 90% (second draw 29 of 30 and 18 of 20, runs/v05) | signoff mutants, r12 run |
+| cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 133,226 | synthesis, r12 |
+| starting utilization | 44% | 43.4% in a 243.0 x 267.3 um core, with the scan flops and port buffers | placement, r12 |
+| final utilization | at most 48% | 47.3% | project's cell check, r12 |
+| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -4.0 ps, TNS -14.1 ps (r12); -3.6 ps in r11 | placement |
+| setup at SS, routed | 0 | -3.1 ps on 3 endpoints, from m0_rvalid into egress 0's clock gate enables (r12); +4.3 ps in r11 | r12 sign-off run; r11 whole run |
+| hold at SS, TT and FF, routed | 0 | -8.4 ps at FF in func on 22 endpoints, most of them scan paths (r12; shift judged on the SDC of d33137c only); -0.6 ps at FF on 1 endpoint in r11 | r12 sign-off run; r11 whole run |
 | recovery and removal, shift | 0 | met (the SDC of e9bafbc missed recovery by 3.88 ns on 6 endpoints from apb_rst_n, fixed by 395b7c5) | r11 whole sign-off run |
-| slew, capacitance and port buffers | Liberty's and the SDC's limits; a buffer at every switching port | 3 pins over 320 ps at SS (worst 343 ps, one net); capacitance met; every switching port buffered | r11 whole sign-off run |
-| port registers around the mean clock arrival | within 47.2 ps at every corner | 36.3 ps at SS, 24.6 at TT, 17.6 at FF | project's clock check, r11 tree |
-| clock pin slew at TT | at most 60 ps | 63.5 ps on 13 of 40,249 pins, routed (57.2 ps on the tree's estimate; 57.4 ps on r12's) | r11 whole sign-off run; project's clock check |
-| SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | project's cell check, r11 |
-| static IR drop per rail | at most 3% | 3.23% on VDD and on VSS, worst at egress 0's data_low SRAM, at 143 mW (r12's grid at placement: 2.18% and 2.15% in the project's own analysis, 3.31% and 3.33% on r11's) | r11 whole sign-off run |
-| router violations | 0 | 8,556 after two passes (594 shorts, 11 cut shorts) | r11 route |
-| DRC | clean | 10 judged rules broken, 156 markers on 135 of 675 windows | r11 whole sign-off run |
-| LVS | clean | 254 shorts; the other 6 items pass | r11 whole sign-off run |
-| final netlist against the RTL | equal | 7,294 of 38,998 registers and 40 SRAM inputs differ (r11); r12's synthesized netlist passes, with 81 of 123,672 points on random cycles | r11 whole sign-off run; rtl check on r12's floorplan |
-| scan flush and four-state reset test | pass | all 17 chains flushed; no control output unknown after reset | make scan-sim, reset-sim on r11's final netlist |
+| slew, capacitance and port buffers | Liberty's and the SDC's limits; a buffer at every switching port | met (r12); 3 pins over 320 ps at SS in r11 | r12 sign-off run |
+| port registers around the mean clock arrival | within 47.2 ps at every corner | 45.0 ps at SS, 32.5 at TT, 24.7 at FF | project's clock check, r12 tree |
+| clock pin slew at TT | at most 60 ps | 51.6 ps on r12's tree (project's check); routed, 63.5 ps on 13 of 40,249 pins in r11, not yet judged on r12 | project's clock check; r11 whole run |
+| SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | project's cell check, r12 |
+| static IR drop per rail | at most 3% | 3.23% on VDD and on VSS in r11, at 143 mW; r12's grid at placement 2.18% and 2.15% in the project's own analysis (3.31% and 3.33% on r11's), not yet judged by sign-off | r11 whole run; project's analysis |
+| router violations | 0 | 0 after six passes (r12); 8,556 after two in r11 | r12 route |
+| DRC | clean | no judged rule broken on 135 of 675 windows (r12); 156 markers on 10 rules in r11 | r12 sign-off run |
+| LVS | clean | clean (r12); 254 shorts in r11 | r12 sign-off run |
+| final netlist against the RTL | equal | equal, with 80 of 123,672 compare points on random cycles (r12); 7,294 registers differed in r11 | r12 sign-off run |
+| scan flush and four-state reset test | pass | all 17 chains flushed; no control output unknown after reset | make scan-sim, reset-sim on r12's final netlist |
 
 Closed: the function, the bench goals on the sign-off seed, coverage and mutants, the early sign-off checks, the
 floorplan targets, the setup bar at placement, the port register targets of the clock tree and the cell targets
-(utilization and SLVT share) on r11. On r11's final netlist the scan flush passed all 17 chains and the four-state
-reset test found no unknown control output, and each failed on its broken copy. In r11's whole sign-off run lock,
-design, bench, coverage, mutants, gatesim, size, structure, equiv, crossings, placement, macros, grid, parasitics,
-corners, power, sdc, constrained, exceptions and goals passed. Setup is met at every corner, and the shift recovery
-miss of the first sign-off part (3.88 ns from apb_rst_n, on the SDC of e9bafbc) is gone with the SDC of 395b7c5.
-The 8 shift exceptions that the first part found matching no path pass in the whole run. An OpenSTA session on r11's
-final netlist still found no path in shift mode for the APB bridge's held and result bounds, and commit d33137c keeps
-them only for the flow's own shift repair.
+(utilization and SLVT share). On r12's final database the router left no violation, and the sign-off run found the
+DRC deck's judged rules, LVS, the final netlist against the RTL, and slew and capacitance clean. On r12's final
+netlist the scan flush passed all 17 chains and the four-state reset test found no unknown control output, and
+each failed on its broken copy in earlier runs. In r12's sign-off run lock, design, bench, size, structure,
+coverage, equiv, crossings, gatesim, mutants, placement, grid, macros, parasitics and corners passed. In r11's
+whole run power, sdc, constrained, exceptions and goals passed as well.
 
 Open, each with its row in `signoff/pending` where the sign-off command judges it:
 
-- Routing. Two passes of r11's router ran, and left 8,556 violations (594 shorts). The routing check fails 32 of its
-  35 items on these leftovers. The passes that work on violations only have not run on r11. r12 runs them after its
-  second pass (ROUTE_STEPS), and the router runs here only with the swap file.
-- Hold. One endpoint misses hold at FF by 0.6 ps in both modes (egress 1's data_lane[126] into
-  data_high.write_data[62]). The routed ECO swaps flavours only, and a hold buffer needs the router again. A hold
+- Routing, clocks, ir and exceptions on r12. The sign-off run had not reached them at this commit. r11's routing,
+  clock slew (63.5 ps at TT on 13 pins) and IR drop (3.23%) failed. r12 routed clean, its tree reads 51.6 ps in the
+  project's clock check (57.2 ps on r11's), and its grid reads 2.18% in the project's own analysis at placement.
+- Setup. Three endpoints miss setup at SS by up to 3.1 ps in r12, from m0_rvalid into egress 0's clock gate enables.
+  The routed ECO swaps flavours only.
+- Hold. 22 endpoints miss hold at FF by up to 8.4 ps in r12, most of them scan paths into SI pins, the worst in
+  egress 0's data skid buffer. A hold buffer needs the router again. r11 missed by 0.6 ps on one endpoint. A hold
   margin of 20 ps after the tree, tried in r12, cost the s3_rready paths 30 ps of setup, so the margin stays 15 ps.
-- Slew. Three pins on one net, that of egress 1's sram_write_strb[3] register, exceed the 320 ps limit at SS (worst
-  343 ps) in both modes. r12 repairs slew and capacitance at placement with a 20% margin.
-- Clock slew. Once routed, 13 of 40,249 clock pins exceed 60 ps at TT (worst 63.5 ps, at egress 1's
-  data_low.write_data[26] register). The project's clock check read 57.2 ps on r11's tree estimate, and 57.4 ps on
-  r12's, whose leaf clusters hold at most 20 sinks within 40 um. r12's worst estimate is on a gated branch whose leaf
-  buffer drives 13 registers, and routing added 6.3 ps in r11, so r12 may still miss the limit.
-- IR drop. The static drop reaches 3.23% on VDD and on VSS (limit 3%) at egress 0's data_low SRAM, at 143 mW of
-  workload power with 1.5 mW for each SRAM. r12's M7 straps stand at half the pitch, which the project's own analysis
-  at placement puts at 2.18%. Sign-off has not judged that grid.
-- The rtl check. On r11, 1,472 RTL registers have no partner, and 7,294 of 38,998 registers and 40 SRAM inputs are
-  reported as differing from the RTL. Synthesis had reshaped the memory arrays (tag_pred's 32 words of 5 bits came
-  out as [0..3][0..39]). Commit 5e35b73 maps them word by word before synthesis, and lists under [[retimed]] the 16
-  registers that synthesis replaces with a constant port index. The check then passes on r12's synthesized netlist,
-  with 81 of 123,672 compare points left to random cycles. r12's final netlist has not been compared.
-- DRC. On 135 of the die's 675 windows the deck breaks 10 of the rules that it judges, with 156 markers, most of
-  them M4 spacing (M4.S.2 82, M4.S.1 14), M4 bends (M4.AUX.3 15) and V4 spacing (25), where the router's second pass
-  left them.
-- LVS finds 254 shorts, the router's leftovers, one of them joining VDD and VSS with two clock nets.
-- The SRAM clock pins arrive 39 ps before their registers' mean at SS (r11 tree; 44.5 ps in r12), and up to 120 ps
-  before the farthest one.
+- Shift hold. r12's sign-off run read the shift SDC of d33137c, without the APB bridge's held and result bounds,
+  and missed hold in shift by up to 215 ps at SS on 19 endpoints from the held registers (held_addr[8] into
+  access_addr[8]). Commit 8aec570 restores the SDC that r11's whole run passed, and r12 has not been judged on it.
+- The SRAM clock pins arrive 44 ps before their registers' mean at SS (r12 tree), and up to 139 ps before the
+  farthest one.
 - Placement repair buffers scan_en, with its 41,000 loads, in chains up to 94 buffers deep (r07). A tree of its own is
   the likely fix.
-- The synthesized design has 134,369 cells, 2.7 times the planned 50,000 (runs/r01 has the count by unit). It is
+- The synthesized design has 133,226 cells, 2.7 times the planned 50,000 (runs/r01 has the count by unit). It is
   within the sign-off bar of 1.5 times the locked 100,000.
 - On the default draw three mutants survive, each with its reason in runs/v01. runs/v04 traces them again. Each
   changes a value only under stimulus that the interface rules exclude (a fifth R beat for one ID, PWDATA that
   changes within an APB access, scan_en high during traffic), so none has a test. The second draw (`--seed 2`) catches
-  29 of 30 and 18 of 20 (runs/v05), and the reasons for its three survivors are given in runs/v01 and runs/v03. The
-  longer test=qos of v05 has not yet run in the gate-level check.
+  29 of 30 and 18 of 20 (runs/v05), and the reasons for its three survivors are given in runs/v01 and runs/v03.
 - The read figure depends on the bench's random seed, and seed 12 gives 1948, below the goal of 1950 (runs/v02).
   Only the default seed is a sign-off run.
-- `make ci` takes about 45 minutes here, most of it timing-driven global placement, against an aim of 20 minutes.
+- `make ci` takes about 40 minutes here, most of it timing-driven global placement, against an aim of 20 minutes.
 
 ## Building and testing
 
