@@ -38,7 +38,7 @@ violations), 61 for its second (9,014) and 31 for the four that followed, which 
 
 The figures come from r12 (RTL of a39952f, the flow of commit 977da8b to the routed ECO and 8cb1696 for the finish,
 and the sign-off run of 8cb1696 where it had ended), except where r11 is named, whose figures come from its whole
-sign-off run. `make ci` on a clean clone of commit 3511e98 passed in 38 minutes.
+sign-off run. `make ci` on a clean clone of commit 8aec570 passed in 36 minutes.
 
 | target | limit | measured | source |
 |---|---|---|---|
