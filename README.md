@@ -128,7 +128,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `eco`, `finish` | the flow stages; each writes `build/noc_slice/STAGE.odb` (the last `final.odb`, `final.def`, `final.v` and `final.gds`) and restarts only when its inputs' content changes. `ROUTE_PASSES=N` stops the router after N passes, `ROUTE_THREADS` sets its threads, `ROUTE_DEADLINE` (seconds since 1970) starts no pass that would end after it, `ROUTE_STEPS` picks passes of the router's schedule by index (default r12's `0 1 3 4 5 6 7 8 9` on 12 threads, `all` for the router's own schedule), `ECO_HOLD=1` adds hold repair and incremental rerouting to the ECO, which otherwise swaps flavours for setup and keeps the wires, and `FINISH_FROM=route` finishes the routed database without the ECO. The route stage first runs `flow/route_memory.sh` |
+| `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `eco`, `finish` | the flow stages; each writes `build/noc_slice/STAGE.odb` (the last `final.odb`, `final.def`, `final.v` and `final.gds`) and restarts only when its inputs' content changes. `ROUTE_PASSES=N` stops the router after N passes, `ROUTE_THREADS` sets its threads, `ROUTE_DEADLINE` (seconds since 1970) starts no pass that would end after it, `ROUTE_STEPS` picks passes of the router's schedule by index (default r12's `0 1 3 4 5 6 7 8 9` on 12 threads, `all` for the router's own schedule), `ECO_HOLD=0` leaves the ECO's hold repair out (by default it puts delay buffers at the pins of the endpoints under 5 ps of hold at FF and routes only the changed nets, after the flavour swaps for setup), and `FINISH_FROM=route` finishes the routed database without the ECO. The route stage first runs `flow/route_memory.sh` |
 | `make` | the hand-off views of the routed block in `build/noc_slice/views` (LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC for each mode, and the pin order file noc_slice_pins.txt with each pin's edge, position and layer), then the final revision's |
 | `make final-TARGET` | any target above for the final revision (final-place, final-finish, final-views, ...), in `build/noc_slice_final`, after `make final-source` applies `eco/regulator.patch` to copies of `rtl/` and `tb/`; `make final-bench` and `final-verify` run its RTL checks, and `make signoff-final` its whole sign-off |
 | `make check-revisions` | the two revisions' macros (name, master, location, orientation) and pin shapes, outline and core, compared on the final databases (floorplans with `REVISION_DB_BASE` and `REVISION_DB_FINAL`); `check-revisions-bad` shows it failing on a moved SRAM |
