@@ -15,11 +15,13 @@ set start [clock seconds]
 set fast_corner ff
 read_kit $fast_corner $flavours $macros
 read_db $build_dir/eco_setup.odb
+set_kit_rc
+# The parasitics come before the constraints, as in sign-off: the ports' reference pin (at_mean_arrival) is the
+# register clock pin nearest the mean arrival when the SDC is read, and without parasitics another pin is chosen.
+read_spef $build_dir/route.spef
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-set_kit_rc
-read_spef $build_dir/route.spef
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

@@ -8,10 +8,12 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 read_kit $corner $flavours $macros
 read_db $build_dir/eco.odb
+# The parasitics come before the constraints, as in sign-off: the ports' reference pin (at_mean_arrival) is the
+# register clock pin nearest the mean arrival when the SDC is read, and without parasitics another pin is chosen.
+read_spef $build_dir/eco.spef
 set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
 set_propagated_clock [all_clocks]
-read_spef $build_dir/eco.spef
 
 set report $build_dir/reports/eco_${mode}_${corner}.txt
 puts [format "eco %s %s: setup %.1f ps, %d failures; hold %.1f ps, %d failures" $mode $corner \

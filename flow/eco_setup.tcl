@@ -8,12 +8,14 @@ set start [clock seconds]
 # and m0_rvalid's paths read 12 ps better than sign-off's (r12).
 read_kit $slow_corner $flavours $macros
 read_db $build_dir/route.odb
+set_kit_rc
+# The parasitics come before the constraints, as in sign-off: the ports' reference pin (at_mean_arrival) is the
+# register clock pin nearest the mean arrival when the SDC is read, and without parasitics another pin is chosen.
+read_spef $build_dir/route.spef
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
-set_kit_rc
 set_dont_use $dont_use
-read_spef $build_dir/route.spef
 set block [ord::get_db_block]
 
 proc report_setup {label} {

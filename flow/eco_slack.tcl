@@ -12,10 +12,12 @@ set corner $::env(CORNER)
 set mode $::env(MODE)
 read_kit $corner $flavours $macros
 read_db $build_dir/eco_setup.odb
+# The parasitics come before the constraints, as in sign-off: the ports' reference pin (at_mean_arrival) is the
+# register clock pin nearest the mean arrival when the SDC is read, and without parasitics another pin is chosen.
+read_spef $build_dir/route.spef
 set ::clock_tree_built 1
 read_constraints [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
 set_propagated_clock [all_clocks]
-read_spef $build_dir/route.spef
 
 if {$corner eq $slow_corner} {
   set delay max
