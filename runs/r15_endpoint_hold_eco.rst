@@ -79,7 +79,26 @@ of cells within 2 um of a new cell were taken up (r13's DRT-1231 guard), and glo
 a session on glibc's allocator. flow/eco_route.tcl then runs the router alone on jemalloc and 12 threads. With
 wires in the database, its first three passes route only the nets without wires.
 
-ECO_ROUTE_RESULT
+Pin access found every pin (no DRT-1231 this time). The router, from build/noc_slice/logs/eco_route.log:
+
+======  =========  ==========  =====================================================
+pass    minutes    violations  note
+======  =========  ==========  =====================================================
+1       39         7,857       incremental: every worker of the die, new wires only
+2       43         3,441       incremental; CI's 20-minute run shared the machine
+3       --         --          started at 20:48 UTC, not ended at this record
+======  =========  ==========  =====================================================
+
+The router's peak was 47.8 GB, as in the route stage. Its first pass is not cheap however few nets are new: the
+router's first pass sets up every worker of the die whether or not it has a net to route (FlexDRWorker skips
+a worker without markers only from the second pass on), so it costs about what the route stage's first pass
+costs. Passes 2 and 3 are again incremental, so they may not rip up the old wires that the new ones collide with;
+from the fourth on the router reworks the regions with violations. A shorter schedule for the next run is the
+route stage's step mode with one incremental pass and then the passes that work around violations only (ripup
+mode 3 then 0, flow/route.tcl's drt::step_dr). That was not tried.
+
+The ECO's router had not finished when this record was committed, so r15 has no ECO database, no timing after the hold repair, no finished database, views or sign-off run. The timing
+sessions of the stage (flow/eco_report.tcl) did not run.
 
 Attempts on hold at FF
 ----------------------
@@ -92,6 +111,6 @@ r12    tree-stage hold margin 20 ps                         s3_rready setup -29.
 r13    routed hold ECO, 126 buffers, incremental reroute    router reran every pass over the die; stopped
 r14    second tree-stage pass, margin 35 ps where setup     48,327 endpoints under the margin; stopped at
        has 60 ps of room                                    the 2% buffer cap (RSZ-0060); reverted
-r15    routed ECO, buffers at the 81 named endpoints,       ATTEMPT_RESULT
-       router on the changed nets alone
+r15    routed ECO, buffers at the 81 named endpoints,       router at 3,441 violations after two of its
+       router on the changed nets alone                     passes (82 min); not finished
 =====  ===================================================  ============================================
