@@ -176,16 +176,10 @@ set taken 0
 foreach name [dict keys $changed] {
   incr taken [take_up_nets [$block findInst $name]]
 }
-# Pin access is worked out again next to every new or moved cell, and a wire left on an old access point there
-# stops the router (DRT-1231, on a scan enable pin beside r13's first hold buffers). The wires of the nets of
-# every cell within 2 um of a changed one, in its row and the rows beside it, are taken up as well.
-source flow/eco_neighbours.tcl
-set beside 0
-foreach name [dict keys $changed] {
-  foreach other [neighbours [$block findInst $name]] {
-    incr beside [take_up_nets $other]
-  }
-}
+# Only the changed nets lose their wires. r15's ECO also took up the wires of every cell within 2 um of a changed
+# one (1,828 nets beside 81 of their own, against DRT-1231 on a pin left on an old access point); its router then
+# left 7,857 violations after its first pass and 3,441 after its second. flow/eco_route.tcl takes up a cell's
+# neighbours only where the router reports a pin without access.
 set unrouted 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -193,7 +187,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $new_insts] new cells, [expr {[dict size $changed] - [llength $new_insts]}] resized or moved by\
-  the setup session; wires of $taken of their nets and $beside nets beside them taken up; $unrouted nets to route"
+  the setup session; wires of $taken of their nets taken up; $unrouted nets to route"
 global_route -end_incremental
 write_stage eco_placed
 puts "eco placement [expr {([clock seconds] - $start) / 60}] min"
