@@ -15,16 +15,17 @@ Two revisions are built in one outline. The base revision is the RTL of commit a
 revision adds a token-bucket bandwidth regulator for each port and direction (doc/spec.rst, "Final revision"), as
 the patch eco/regulator.patch, and is built by the same stage scripts in its own build folder.
 
-The base's latest layout is run r15 (runs/r15), a second rebuild from committed files (r13's and r14's build
-folders were lost with their machines). It was routed with no router violation in five passes (136 minutes, peak
-47.8 GB with the swap file that flow/route_memory.sh adds). Its ECO swaps threshold flavours on the slow corner alone
-and meets setup at SS (+11.4 ps in the flow's timing), and a new hold repair puts delay buffers at the pins of the 81
-endpoints under 5 ps of hold at FF (100 buffers) and routes only the changed nets. That router had not finished at
-this commit, so r15 has no finished database, no timing after its hold repair and no sign-off run. The ECO's
-sessions now read the parasitics before the SDC, as sign-off does, since the ports' reference pin is chosen when the
-SDC is read (commit bb92a3b). No sign-off run has judged a routed base since r12's. The figures below come from
-r15's own flow timing, r13's timing, r12's whole sign-off run (configuration of 8cb1696) for routing, DRC, LVS, IR
-drop and the clock tree, and the bench and CI runs named in each row. Nothing is signed off.
+The base's latest layout is run r16 (runs/r16), a third rebuild from committed files (commit 15a12fa; r15's build
+folder was lost with its machine). It was routed with no router violation in five passes (179 minutes with pin access, peak 47.8 GB
+with the swap file that flow/route_memory.sh adds). Its ECO swaps threshold flavours on the slow corner alone and
+meets setup at SS (+10.3 ps in the flow's timing, from -53.9 ps routed). Hold at FF in func reads -16.9 ps on 89
+endpoints before repair. The hold repair put 247 delay buffers at the pins of the 202 endpoints under 5 ps in either
+mode and routes their 449 nets with the router one pass at a time. Its router twice stopped on a scan-enable
+pin without access (DRT-1231) and started again with the neighbours' wires taken up; the third start had not ended at
+this commit, so r16 has no timing after its hold repair, no finished database and no sign-off run. No sign-off run has judged a routed
+base since r12's. The figures below come from r16's own flow timing, r13's timing, r12's whole sign-off run
+(configuration of 8cb1696) for routing, DRC, LVS, IR drop and the clock tree, and the bench and CI runs named in
+each row. Nothing is signed off.
 
 The final revision passes lock, design, bench, coverage and mutants on its RTL, and is placed at 44.0% in the base's
 outline with the base's pins and macros (runs/f01). It has not been routed.
@@ -47,8 +48,8 @@ failing test.
 | final utilization | at most 48% | 47.3% | sign-off, r12 (r13 adds no cell) |
 | die area | at most 66,340 um2 | 66,339 um2 | sign-off, r12 |
 | setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -4.0 ps (r12); final revision -7.9 ps | placement |
-| setup at SS, routed | 0 | +11.4 ps after r15's flavour swaps, with the slow corner alone (r13 +11.2 ps); -3.1 ps on 3 endpoints in r12's sign-off run, from m0_rvalid into egress 0's clock gate enables | flow/eco_setup.tcl and eco_slack.tcl, r15; r12 sign-off run |
-| hold at SS, TT and FF, routed | 0 | before the hold repair, -7.9 ps at FF in func (r15) and +1.9 ps in shift; r13: -8.4 ps at FF in func on 31 endpoints, met at SS (+17.8 ps) and TT (+4.3 ps), and in shift at SS and FF (+27.9 and +4.3 ps) | flow/eco_slack.tcl, r15; flow/eco_report.tcl, r13 |
+| setup at SS, routed | 0 | +10.3 ps after r16's 1,481 flavour swaps, with the slow corner alone (r15 +11.4 ps, r13 +11.2 ps); -3.1 ps on 3 endpoints in r12's sign-off run, from m0_rvalid into egress 0's clock gate enables | flow/eco_setup.tcl and eco_slack.tcl, r16; r12 sign-off run |
+| hold at SS, TT and FF, routed | 0 | not yet measured after r16's hold repair; -16.9 ps at FF in func on 89 endpoints and +5.1 ps in shift (r16; r15 -7.9 and +1.9 ps); r13: -8.4 ps at FF in func on 31 endpoints, met at SS (+17.8 ps) and TT (+4.3 ps), and in shift at SS and FF (+27.9 and +4.3 ps) | flow/eco_slack.tcl and eco_report.tcl, r16; flow/eco_report.tcl, r13 |
 | recovery and removal | 0 | met | r12 sign-off run (func); r11 whole run (shift) |
 | slew, capacitance and port buffers | Liberty's and the SDC's limits; a buffer at every switching port | met | r12 sign-off run |
 | port registers around the mean clock arrival | within 47.2 ps at every corner | 43.0 ps at SS on the routed tree | make clock-groups, runs/r12_clock_groups |
@@ -56,7 +57,7 @@ failing test.
 | SRAM clock pins against their partner registers | balanced, or early where the timing needs it | 24 to 109 ps early at SS; balancing them opens hold misses into 10 of the 14 SRAMs at FF (to -32 ps) | make clock-groups, runs/r12_clock_groups |
 | SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | project's cell check, r12 |
 | static IR drop per rail | at most 3% | 2.15% at 141 mW | r12 sign-off run |
-| router violations | 0 | 0 after five passes (r15; r12 0 after six) | route stage, r15 |
+| router violations | 0 | 0 after five passes (r16; r15 0 after five, r12 after six) | route stage, r16 |
 | DRC and LVS | clean | clean | r12 sign-off run |
 | final netlist against the RTL | equal | equal, with 80 of 123,672 compare points on random cycles | r12 sign-off run |
 | scan flush and four-state reset test | pass | all 17 chains flushed; no control output unknown after reset | make scan-sim, reset-sim on r12's final netlist |
@@ -72,13 +73,13 @@ pending. Setup at SS is met in r13's own timing.
 
 Open, each with its row in `signoff/pending` where the sign-off command judges it:
 
-- Hold at FF. r13 missed by up to 8.4 ps on 31 endpoints, most of them scan paths into SI pins, and r15's routed
-  database before repair by 7.9 ps. The tree stage's placement estimate reads these paths 12 to 32 ps better than
-  the routed layout, more than its 15 ps margin (runs/r13). Four attempts failed (runs/r14). The fifth, r15's ECO,
-  puts 100 BUFx2 buffers at the pins of the 81 endpoints under 5 ps in either mode, where setup at SS has 150 ps or
-  more, and routes the changed nets alone (2,009 nets with the neighbours'). Its router's first two passes, both
-  over the whole die, took 39 and 43 minutes and left 7,857 and 3,441 violations; it had not finished at this
-  commit (runs/r15).
+- Hold at FF. r13 missed by up to 8.4 ps on 31 endpoints, most of them scan paths into SI pins; r15's routed
+  database before repair by 7.9 ps, and r16's by 16.9 ps on 89 endpoints, most of them D pins. The tree stage's
+  placement estimate reads these paths 12 to 32 ps better than the routed layout, more than its 15 ps margin
+  (runs/r13). Four attempts failed (runs/r14), and r15's ECO was lost with its machine before its router ended. The
+  sixth, r16's ECO, puts 247 BUFx2 buffers at the pins of the 202 endpoints under 5 ps in either mode, where setup at
+  SS has 150 ps or more, and routes their 449 nets with the router one pass at a time. Its router stopped twice on scan-enable pins
+  without access beside the new buffers (DRT-1231), and its third start had not ended at this commit (runs/r16).
 - r13's timing sessions read the SDC before the parasitics, so their port budgets referred to a clock pin chosen
   without wires; its figures in the table were not read again. r15 found the same order giving -7.8 ps where the
   session with parasitics first gives +11.4 ps (runs/r15).
@@ -88,7 +89,7 @@ Open, each with its row in `signoff/pending` where the sign-off command judges i
 - The final revision is placed but not routed, and so has no sign-off run, views or layout checks (runs/f01).
 - The route stage needs about 48 GB. `flow/route_memory.sh` adds a swap file under /var/cache before routing where
   memory and swap fall short of 60 GB. The router's peak did not move with its thread count (41.7 to 47.8 GB on 8 to
-  14 threads in r07 to r12; 47.8 GB on 12 threads in r15), and this OpenROAD gives no command to set its batch
+  14 threads in r07 to r12; 47.8 GB on 12 threads in r15 and r16), and this OpenROAD gives no command to set its batch
   size; the worker size was not tried.
 - The synthesized design has 133,226 cells, 2.7 times the planned 50,000 (runs/r01 has the count by unit). It is
   within the sign-off bar of 1.5 times the locked 100,000.
@@ -123,7 +124,8 @@ is written to a build folder of its own for that reason, so that `make cts` and 
 `build/noc_slice`, cannot start from it.
 
 The RTL checks run with 14 jobs beside synthesis, which takes one thread. `make ci` through `.ci/run` on a clean
-clone of commit 5886947 with an empty HOME passed in 1,200 s (20 minutes), beside the ECO's router on 12 threads;
+clone of commit 15a12fa with an empty HOME passed in 1,273 s (21 minutes), beside r16's synthesis and global
+placement on 8 threads; commit 5886947 passed in 1,200 s beside the ECO's router on 12 threads;
 an earlier revision passed in 940 s (16 minutes) on 15 threads, with other builds sharing the machine. The RTL checks took 301 s
 beside synthesis, the floorplan and the power grid (398 s), and then global placement took 146 s, placement 190 s
 and the early checks 205 s.
