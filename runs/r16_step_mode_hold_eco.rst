@@ -90,8 +90,10 @@ attempt  what happened
          the die (10 minutes); wires of 43 more nets taken up
 2        DRT-1231 on g_row[3].u_port.entry_hash[1][167]_reg/SE; the pass stopped at 40% (20 minutes), with
          1,671 violations at 10% to 30%; wires of 73 more nets taken up
-3        started about 02:50 UTC; at 03:22 its first pass was at 30% with 3,377 violations and no pin
-         without access; not ended at this record
+3        no pin without access; the first pass ran over the whole die in 60 minutes and left 5,656
+         violations, and the router's connectivity check after it stopped the stage (DRT-0206,
+         checkConnectivity error) at 03:54 UTC: 63 lines of "1 pin not visited", about 20 of them on the
+         new eco_hold nets and the rest on nets that had been taken up
 =======  =================================================================================================
 
 Both pins without access are scan enables of port flops, as r13's was. The first ECO with neighbours taken up
@@ -100,9 +102,14 @@ found a pin without one, and each start again costs pin access and the part of t
 minutes). The router's drt::step_end, which the stage calls before starting again, writes the stopped pass's wires
 to the database; the next attempt starts from them. The peak was 47.8 GB, as in the route stage.
 
-The ECO's router had not ended when this record was committed, so r16 has no ECO database, no timing after the
-hold repair, no finished database, views or sign-off run. The stage's timing sessions (flow/eco_report.tcl) did
-not run.
+The third start's incremental pass left nets with a pin unconnected. Two causes are open and were not told apart
+in this run: the wires that drt::step_end wrote back from the stopped passes (a net routed in part of the die
+before the stop has wires, and an incremental pass routes only nets without wires), and the incremental pass
+itself, which does not route a net again where its wires do not reach every pin. The stage stopped without an ECO
+database, so r16 has no timing after the hold repair, no finished database, views or sign-off run. The stage's
+timing sessions (flow/eco_report.tcl) did not run. The next attempt needs the retry to start from the ECO's own
+database (eco_placed.odb) rather than from the written-back wires, and the neighbours of the new cells taken up
+before the first pass, as r15 did, which r15 found to leave every pin with access.
 
 CI beside the run
 -----------------
@@ -124,6 +131,6 @@ r14    second tree-stage pass, margin 35 ps where setup     48,327 endpoints und
 r15    routed ECO, buffers at the 81 named endpoints,       router at 3,441 violations after two of its
        router on the changed nets alone                     passes (82 min); lost with its machine
 r16    the same ECO (202 endpoints, 247 buffers, 449        two starts stopped on scan-enable pins without
-       nets) with the router one pass at a time and no      access (DRT-1231); the third start was still
-       neighbour nets taken up                              in its first pass at this record
+       nets) with the router one pass at a time and no      access (DRT-1231); the third stopped on open
+       neighbour nets taken up                              nets after its first pass (DRT-0206)
 =====  ===================================================  ============================================

@@ -21,8 +21,8 @@ with the swap file that flow/route_memory.sh adds). Its ECO swaps threshold flav
 meets setup at SS (+10.3 ps in the flow's timing, from -53.9 ps routed). Hold at FF in func reads -16.9 ps on 89
 endpoints before repair. The hold repair put 247 delay buffers at the pins of the 202 endpoints under 5 ps in either
 mode and routes their 449 nets with the router one pass at a time. Its router twice stopped on a scan-enable
-pin without access (DRT-1231) and started again with the neighbours' wires taken up; the third start had not ended at
-this commit, so r16 has no timing after its hold repair, no finished database and no sign-off run. No sign-off run has judged a routed
+pin without access (DRT-1231) and started again with the neighbours' wires taken up; the third start's first pass left
+nets with a pin unconnected and the router's connectivity check stopped the stage (DRT-0206), so r16 has no timing after its hold repair, no finished database and no sign-off run. No sign-off run has judged a routed
 base since r12's. The figures below come from r16's own flow timing, r13's timing, r12's whole sign-off run
 (configuration of 8cb1696) for routing, DRC, LVS, IR drop and the clock tree, and the bench and CI runs named in
 each row. Nothing is signed off.
@@ -79,7 +79,9 @@ Open, each with its row in `signoff/pending` where the sign-off command judges i
   (runs/r13). Four attempts failed (runs/r14), and r15's ECO was lost with its machine before its router ended. The
   sixth, r16's ECO, puts 247 BUFx2 buffers at the pins of the 202 endpoints under 5 ps in either mode, where setup at
   SS has 150 ps or more, and routes their 449 nets with the router one pass at a time. Its router stopped twice on scan-enable pins
-  without access beside the new buffers (DRT-1231), and its third start had not ended at this commit (runs/r16).
+  without access beside the new buffers (DRT-1231), and its third start stopped on nets left open after its
+  first pass (DRT-0206). The next attempt restarts from the ECO's own database and takes up the new cells'
+  neighbours first, as r15 did (runs/r16).
 - r13's timing sessions read the SDC before the parasitics, so their port budgets referred to a clock pin chosen
   without wires; its figures in the table were not read again. r15 found the same order giving -7.8 ps where the
   session with parasitics first gives +11.4 ps (runs/r15).
