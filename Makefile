@@ -38,11 +38,17 @@ ci-verify:
 ci-placed:
 	$(MAKE) $(CI_FLOW) early check-floorplan check-floorplan-bad
 
-# Everything from a clean checkout to GDS, the project's own checks with their bad inputs, and the full sign-off
-# run. The scan flush builds the final netlist in Verilator for about 15 minutes, twice.
-signoff: finish views check-floorplan check-floorplan-bad check-clock check-clock-bad check-cells check-cells-bad \
-    scan-sim scan-sim-bad reset-sim reset-sim-bad
+# Everything from a clean checkout to GDS, then the full sign-off run with the project's own checks and their bad
+# inputs beside it, one at a time, so that the run's long checks start as soon as the final database exists. The scan
+# flush builds the final netlist in Verilator for about 15 minutes, twice.
+signoff: finish
+	$(MAKE) --no-print-directory -j 2 signoff-run signoff-checks
+
+signoff-run: finish
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/noc_slice
+
+signoff-checks: finish views check-floorplan check-floorplan-bad check-clock check-clock-bad check-cells \
+    check-cells-bad scan-sim scan-sim-bad reset-sim reset-sim-bad
 
 # protocol models, outside CI
 model:
@@ -54,4 +60,4 @@ signoff-final: final-finish final-views final-check-floorplan final-check-floorp
     final-reset-sim-bad check-revisions check-revisions-bad
 	signoff run $(FINAL_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/noc_slice_final
 
-.PHONY: all bench verify early ci ci-verify ci-placed signoff signoff-final model
+.PHONY: all bench verify early ci ci-verify ci-placed signoff signoff-run signoff-checks signoff-final model

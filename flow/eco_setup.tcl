@@ -60,34 +60,6 @@ for {set round 1} {$round <= 10} {incr round} {
   }
 }
 
-# sizing where a swap is not enough
-# Buffering and cloning are left out, so no net gains a pin here and only resized cells need new wires.
-repair_timing -setup -setup_margin $margin -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal \
-  -verbose
-report_setup "sized"
-
-# legal places for the resized cells, with every other cell locked
-set resized {}
-foreach inst [$block getInsts] {
-  lassign [dict get $cells_before [$inst getName]] master
-  set now [[$inst getMaster] getName]
-  if {[regsub {_[RL]$} $now {}] ne [regsub {_[RL]$} $master {}]} {
-    lappend resized [$inst getName]
-  }
-}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $resized} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
 # cells that moved or changed their footprint, for the hold session's rerouting
 set changed {}
 set swapped 0
@@ -105,7 +77,11 @@ foreach inst [$block getInsts] {
 set file [open $build_dir/eco_setup_changed.txt w]
 puts $file [join $changed \n]
 close $file
-puts "eco: $swapped cells swapped to another flavour, [llength $resized] resized, [llength $changed] moved or resized"
+puts "eco: $swapped cells swapped to another flavour, [llength $changed] moved or resized"
+# The routed ECO keeps every wire: a cell that moved or changed its footprint is an error of this script.
+if {[llength $changed]} {
+  error "eco: [llength $changed] cells moved or changed their footprint, which the routed wires don't allow"
+}
 write_stage eco_setup
 tee -file $build_dir/reports/eco_setup_timing.txt [list report_checks -path_delay max -group_path_count 10 \
   -fields {fanout cap slew} -digits 1]

@@ -26,7 +26,8 @@ GLOBAL_PLACE_SCRIPT := flow/global_place.tcl
 global_place_inputs := $(FLOW_BUILD)/pdn.odb $(GLOBAL_PLACE_SCRIPT) $(FLOW_SETTINGS) $(FLOW_SDC)
 place_inputs := $(FLOW_BUILD)/global_place.odb flow/place.tcl flow/scan.tcl flow/report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 cts_inputs := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/cts_shift.tcl flow/cts_report.tcl flow/clock_report.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-global_route_inputs := $(FLOW_BUILD)/cts.odb flow/global_route.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+global_route_inputs := $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/global_route_hold.tcl flow/global_route_report.tcl \
+  flow/noc_slice/repair_settings.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 route_inputs := $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETTINGS)
 eco_inputs := $(FLOW_BUILD)/route.odb flow/eco_setup.tcl flow/eco_slack.tcl flow/eco.tcl flow/eco_neighbours.tcl \
   flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl flow/noc_slice/eco_settings.tcl \
@@ -78,8 +79,20 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.md5
 	$(call flow_run,cts_shift,openroad -no_init -exit flow/cts_shift.tcl)
 	$(call flow_run,cts_report,openroad -no_init -exit flow/cts_report.tcl)
 
+# global route, timing repair on its estimate in the func mode (flow/global_route.tcl), a second hold repair with the
+# fast corner alone (flow/global_route_hold.tcl), then its timing at each corner and mode, one session each
+GRT_REPORTS := func:ss func:ff shift:ss shift:ff
+
 $(FLOW_BUILD)/global_route.odb: $(FLOW_BUILD)/global_route.md5
 	$(call flow_run,global_route,openroad -no_init -exit flow/global_route.tcl)
+	$(call flow_run,global_route_hold,openroad -no_init -exit flow/global_route_hold.tcl)
+	@for view in $(GRT_REPORTS); do \
+	  MODE=$${view%:*} CORNER=$${view#*:} openroad -no_init -exit flow/global_route_report.tcl \
+	    > $(FLOW_LOGS)/route_global_$${view%:*}_$${view#*:}.log 2>&1 & \
+	done; wait; cat $(FLOW_LOGS)/route_global_func_*.log $(FLOW_LOGS)/route_global_shift_*.log \
+	  | grep "^global route \(func\|shift\) " > $(FLOW_LOGS)/route_global_views.txt; \
+	  cat $(FLOW_LOGS)/route_global_views.txt; \
+	  test $$(wc -l < $(FLOW_LOGS)/route_global_views.txt) -eq $(words $(GRT_REPORTS))
 
 # The router runs on jemalloc where it is installed (Debian's libjemalloc2). With glibc's allocator its memory grew
 # past 36 GB within a fifth of the first pass on 8 threads, and with glibc held to two arenas pin access ran at a
@@ -95,16 +108,17 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.md5
 	flow/route_memory.sh
 	$(call flow_run,route,env $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) $(if $(ROUTE_PASSES),ROUTE_PASSES=$(ROUTE_PASSES)) $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) $(if $(ROUTE_DEADLINE),ROUTE_DEADLINE=$(ROUTE_DEADLINE)) $(if $(ROUTE_STEPS),ROUTE_STEPS="$(ROUTE_STEPS)") openroad -no_init -exit flow/route.tcl)
 
-# repair on the routed database: extraction in a session of its own, setup by flavour swaps and sizing on the slow
-# corner alone, then hold: endpoint slack one corner and mode a session (flow/eco_slack.tcl), delay buffers at the
-# pins of the endpoints under the hold target (flow/eco.tcl) and the router on the changed nets alone
-# (flow/eco_route.tcl), a fresh extraction, and timing at each corner and mode. ECO_HOLD=0 leaves hold out and keeps
-# the routed wires and their extraction; it is not part of the stage's stamp.
+# repair on the routed database: extraction in a session of its own, then setup by flavour swaps on the slow corner
+# alone (flow/eco_setup.tcl), which move no pin and keep every wire and the extraction, and timing at each corner and
+# mode. Closure inserts no cell after routing: timing is repaired on the global route (flow/global_route.tcl).
+# ECO_HOLD=1 adds the cell-inserting path, kept for late functional changes: endpoint slack one corner and mode a
+# session (flow/eco_slack.tcl), delay buffers at the pins of the endpoints under the hold target (flow/eco.tcl), the
+# router on the changed nets alone (flow/eco_route.tcl) and a fresh extraction. It is not part of the stage's stamp.
 # The ECO's sessions that repair run on glibc's allocator: on jemalloc, a session that read r10's routed database
 # crashed in the global router on a power via, and another wrote a database whose power wiring had lost a quarter of
 # its DEF lines and whose bounding box reached 1.1 m. The router's session runs no global router and uses jemalloc
 # like the route stage.
-ECO_HOLD ?= 1
+ECO_HOLD ?= 0
 ECO_SLACK_VIEWS := func:ff shift:ff func:ss shift:ss
 ECO_REPORTS := func:ss func:tt func:ff shift:ss shift:ff
 

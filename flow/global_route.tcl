@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/noc_slice/setup.tcl
+source flow/noc_slice/repair_settings.tcl
 set_thread_count $threads
 file mkdir $build_dir/reports
 set start [clock seconds]
@@ -7,6 +8,7 @@ set start [clock seconds]
 set fast_corner ff
 read_kit [list $slow_corner $fast_corner] $flavours $macros
 read_db $build_dir/cts.odb
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_propagated_clock [all_clocks]
@@ -14,22 +16,76 @@ set_kit_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
 set_dont_use $dont_use
 
+# One line of worst slack: setup at the slow corner and hold at the fast one, in the loaded mode.
+proc slack_line {label} {
+  global slow_corner fast_corner
+  return [format "| %s | %.1f | %d | %.1f | %d |" $label [sta::worst_slack -scene $slow_corner -max] \
+    [sta::endpoint_violation_count max] [sta::worst_slack -scene $fast_corner -min] \
+    [sta::endpoint_violation_count min]]
+}
+
 # global route
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
 tee -file $build_dir/reports/route_global.txt \
   [list global_route -congestion_report_file $build_dir/reports/route_congestion.rpt -verbose]
-
 estimate_parasitics -global_routing
-puts [format "global route: setup %.1f ps at %s, hold %.1f ps at %s, %d setup and %d hold failures" \
-  [sta::worst_slack -scene $slow_corner -max] $slow_corner [sta::worst_slack -scene $fast_corner -min] $fast_corner \
-  [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+set summary [list "| step, mode | setup at $slow_corner (ps) | setup failures | hold at $fast_corner (ps) | hold failures |" \
+  "|---|---|---|---|---|"]
+lappend summary [slack_line "global route, func"]
+puts [lindex $summary end]
+set cells_routed [llength [$block getInsts]]
 
-# No repair here. Hold repair on the routed estimate stalled on a shift path 4 ps short, adding a buffer a pass
-# without gain until it was stopped, and setup repair ran for most of an hour. Both are left to the routed ECO.
+# Repair on the global route's parasitics, before the detailed router, with the margins of
+# flow/noc_slice/repair_settings.tcl. Setup first, at the slow corner with scan_en held. Buffer removal is left
+# out, so that the port buffers stay.
+repair_timing -setup -setup_margin $grt_setup_margin -skip_buffer_removal \
+  -max_buffer_percent $grt_setup_buffer_percent -max_repairs_per_pass $grt_max_repairs_per_pass -verbose
+set cells_setup [llength [$block getInsts]]
+lappend summary [slack_line "setup repair, func"]
+puts [lindex $summary end]
+
+# Hold in the func mode with scan_en free, so that the scan paths get it too, as at the tree stage.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $grt_hold_margin -skip_buffer_removal \
+  -max_buffer_percent $grt_hold_buffer_percent -verbose
+set_case_analysis 0 [get_ports scan_en]
+set cells_hold [llength [$block getInsts]]
+lappend summary [slack_line "hold repair, func"]
+puts [lindex $summary end]
+
+# The shift mode is not repaired here: its constraints can't be loaded after the func ones in one session
+# (OpenSTA keeps the ports' input delays with a reference pin). Its hold was repaired at the tree stage
+# (flow/cts_shift.tcl), and flow/global_route_report.tcl times it on the repaired global route.
+
+# ports that the repairs left meeting logic directly get their buffer back
+puts "port buffers: [buffer_bare_ports $port_buffer]"
+global_connect
+
+# legal places for the new and resized cells, and global routes for the nets that they changed
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
+
+# timing of the repaired global route in the func mode; flow/global_route_report.tcl gives both modes, one corner
+# a session
+estimate_parasitics -global_routing
+lappend summary [slack_line "repaired, func"]
+set end_cells [llength [$block getInsts]]
+lappend summary "" "| cells | count |" "|---|---|" \
+  "| before repair | $cells_routed |" \
+  "| setup repair, func | [expr {$cells_setup - $cells_routed}] |" \
+  "| hold repair, func | [expr {$cells_hold - $cells_setup}] |" \
+  "| after repair | $end_cells |" \
+  "" "margins: setup $grt_setup_margin ps, hold $grt_hold_margin ps"
+set file [open $build_dir/reports/route_global_summary.txt w]
+puts $file [join $summary \n]
+close $file
+puts [join $summary \n]
+
 tee -file $build_dir/reports/route_global_timing.txt [list report_checks -path_delay max -scenes $slow_corner \
   -group_path_count 5 -digits 1]
 tee -append -file $build_dir/reports/route_global_timing.txt [list report_checks -path_delay min \
   -scenes $fast_corner -group_path_count 5 -digits 1]
-write_stage global_route
+write_stage global_route_repair
 puts "global route [expr {([clock seconds] - $start) / 60}] min"
-
