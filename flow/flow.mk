@@ -18,7 +18,7 @@ FLOW_SDC := constraints/$(FLOW_DESIGN)_func.sdc constraints/$(FLOW_DESIGN)_shift
 
 # Each stage's inputs, the previous stage's output first. A stage runs again only when the content of one of
 # them changes: its stamp file is rewritten only then, so file dates alone start nothing.
-synth_inputs := $(DESIGN_FILES) flow/synth.tcl $(FLOW_SETTINGS)
+synth_inputs := $(DESIGN_FILES) flow/synth.tcl flow/canonical_nets.py $(FLOW_SETTINGS)
 floorplan_inputs := $(FLOW_BUILD)/synth.v flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 pdn_inputs := $(FLOW_BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
 # CI gives its own script and build folder (Makefile)
@@ -158,6 +158,14 @@ doc/$(FLOW_DESIGN)_%.png: $(FLOW_BUILD)/%.png
 
 $(FLOW_BUILD)/final.png: $(FLOW_BUILD)/final.odb
 
+# the README's layout picture: macros and standard cells by unit, the routing left out (ImageMagick, outside CI)
+$(FLOW_BUILD)/layout.txt: $(FLOW_BUILD)/final.odb flow/picture.tcl
+	PICTURE_DB=$< PICTURE_OUT=$@ openroad -no_init -exit flow/picture.tcl
+
+doc/$(FLOW_DESIGN)_layout.png: $(FLOW_BUILD)/layout.txt flow/picture.py
+	python3 -B flow/picture.py $< $(FLOW_BUILD)/layout.ppm 740
+	convert $(FLOW_BUILD)/layout.ppm -colors 32 $@
+
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn.odb
@@ -170,6 +178,7 @@ eco: $(FLOW_BUILD)/eco.odb
 finish: $(FLOW_BUILD)/final.odb
 picture: doc/$(FLOW_DESIGN)_place.png
 final_picture: doc/$(FLOW_DESIGN)_final.png
+layout_picture: doc/$(FLOW_DESIGN)_layout.png
 
 # floorplan and scan targets of the placed design, and the same check seen to fail on a damaged copy
 check-floorplan: $(FLOW_BUILD)/place.odb
@@ -181,7 +190,7 @@ check-floorplan-bad: $(FLOW_BUILD)/place.odb
 	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
 
 FORCE:
-.PHONY: FORCE synth floorplan pdn global_place place cts global_route route eco finish picture final_picture check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan pdn global_place place cts global_route route eco finish picture final_picture layout_picture check-floorplan check-floorplan-bad
 # Hand-off views of the final design: a session for each corner's Liberty model and SPEF, then one for each mode's
 # constraints on the typical SPEF, the func one with the abstract and the netlist.
 FLOW_VIEWS := $(FLOW_BUILD)/views

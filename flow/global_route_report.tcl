@@ -12,6 +12,9 @@ read_kit $corner $flavours $macros
 read_db $build_dir/global_route.odb
 set_kit_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock M4-$max_route_layer
+# The parasitics come before the constraints, as in sign-off: the ports' reference pin (at_mean_arrival) is the
+# register clock pin nearest the mean arrival when the SDC is read.
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 if {$mode eq "shift"} {
   set ::flow_scan_enable_free 1

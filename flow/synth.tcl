@@ -96,3 +96,6 @@ insbuf -buf BUFx2_ASAP7_75t_R A Y
 check -assert -mapped
 tee -o $build_dir/synth_stat.txt stat {*}$liberty_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/synth.v
+# Yosys numbers the nets that mapping made in an order that differs from run to run (the cells keep their names and
+# order), and the placer reads nets in the netlist's order. They are renamed in a fixed order (runs/r17).
+exec python3 -B flow/canonical_nets.py $build_dir/synth.v
