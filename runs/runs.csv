@@ -35,3 +35,4 @@ f01c,c56f276,global route,243.0x267.3,,,-75.7,,-1.9,,,,final revision; global-ro
 r14,4356c96,tree,243.0x267.3,43.4,,-3.0,,5.8,,,,rebuild from committed files; placement 43.4% and -3.0 ps; second hold pass at margin 35 ps found 48327 endpoints and stopped at the 2% buffer cap (RSZ-0060); reverted; see r14
 r15,bb92a3b,route,243.0x267.3,43.4,,11.4,,-7.9,,0,,second rebuild from committed files; placement -0.6 ps; router 0 violations after five passes (136 min; peak 47.8 GB); setup after 1094 flavour swaps (slow corner alone); hold at FF before the endpoint hold ECO; ECO router not finished at this record
 r16,15a12fa,route,243.0x267.3,43.4,133226,10.3,,-16.9,0,0,,third rebuild from committed files; placement -4.6 ps; router 0 violations after five passes (171 min; peak 47.8 GB); setup after 1481 flavour swaps (slow corner alone); hold at FF on 89 endpoints before the hold ECO; see r16
+r17,5c279e8,eco,243.0x267.3,43.4,133226,10.1,,2.9,0,0,,repair on the global route (setup 5 ps, hold 12 ps; 1118 cells) from r16's tree; router 0 violations after seven passes (164 min; peak 47.8 GB); 156 flavour swaps after routing, no cell inserted; flow timing meets setup and hold at SS, TT and FF in both modes; sign-off run not ended at the record; see r17

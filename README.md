@@ -7,7 +7,7 @@ switches. Read data and write responses come back on point-to-point lanes and ar
 each port's reorder unit. Each channel's egress arbitrates its queue by three QoS classes with aging and read and
 write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder unit and three per egress.
 
-![routed noc_slice](doc/noc_slice_final.png)
+![noc_slice layout, r17: macros grey, cells by unit (ports blue, reorder green, switch orange, egress magenta, hold buffers red), routing left out](doc/noc_slice_layout.png)
 
 ## Status
 
@@ -15,17 +15,17 @@ Two revisions are built in one outline. The base revision is the RTL of commit a
 revision adds a token-bucket bandwidth regulator for each port and direction (doc/spec.rst, "Final revision"), as
 the patch eco/regulator.patch, and is built by the same stage scripts in its own build folder.
 
-The base's latest layout is run r16 (runs/r16), a third rebuild from committed files (commit 15a12fa; r15's build
-folder was lost with its machine). It was routed with no router violation in five passes (179 minutes with pin access, peak 47.8 GB
-with the swap file that flow/route_memory.sh adds). Its ECO swaps threshold flavours on the slow corner alone and
-meets setup at SS (+10.3 ps in the flow's timing, from -53.9 ps routed). Hold at FF in func reads -16.9 ps on 89
-endpoints before repair. The hold repair put 247 delay buffers at the pins of the 202 endpoints under 5 ps in either
-mode and routes their 449 nets with the router one pass at a time. Its router twice stopped on a scan-enable
-pin without access (DRT-1231) and started again with the neighbours' wires taken up; the third start's first pass left
-nets with a pin unconnected and the router's connectivity check stopped the stage (DRT-0206), so r16 has no timing after its hold repair, no finished database and no sign-off run. No sign-off run has judged a routed
-base since r12's. The figures below come from r16's own flow timing, r13's timing, r12's whole sign-off run
-(configuration of 8cb1696) for routing, DRC, LVS, IR drop and the clock tree, and the bench and CI runs named in
-each row. Nothing is signed off.
+The base's latest layout is run r17 (runs/r17, flow of commit 5c279e8, restarted from r16's tree). Timing is now
+repaired on the global route before the detailed router (setup margin 5 ps, hold 12 ps, derived from r16's global
+route against its routed extraction), the router routed the repaired netlist to no violation in seven passes (164
+minutes, peak 47.8 GB with the swap file of flow/route_memory.sh), and after routing only 156 threshold flavours were
+swapped, with no cell inserted and every wire kept. The flow's timing then meets setup and hold at SS, TT and FF in
+both modes (func: setup +10.1 ps at SS, hold +2.9 ps at FF; shift: +95.6 ps and +6.8 ps). r17's whole sign-off run
+had not ended when these figures were committed: lock, design, bench, size, structure, coverage, equiv, mutants,
+gatesim, crossings, rtl, placement, lvs, power, drc, grid, parasitics, macros and corners pass; slack passes every
+setup and hold item at every corner and mode (its one failing item asks to remove the now stale pending hold row);
+electrical fails on slew at SS (6 pins, worst 351.7 ps against 320 ps); routing, clocks and ir had not ended. So
+the base is not signed off. Rows of the table that name r12 or r13 are older runs' figures.
 
 The final revision passes lock, design, bench, coverage and mutants on its RTL, and is placed at 44.0% in the base's
 outline with the base's pins and macros (runs/f01). It has not been routed.
@@ -48,16 +48,16 @@ failing test.
 | final utilization | at most 48% | 47.3% | sign-off, r12 (r13 adds no cell) |
 | die area | at most 66,340 um2 | 66,339 um2 | sign-off, r12 |
 | setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -4.0 ps (r12); final revision -7.9 ps | placement |
-| setup at SS, routed | 0 | +10.3 ps after r16's 1,481 flavour swaps, with the slow corner alone (r15 +11.4 ps, r13 +11.2 ps); -3.1 ps on 3 endpoints in r12's sign-off run, from m0_rvalid into egress 0's clock gate enables | flow/eco_setup.tcl and eco_slack.tcl, r16; r12 sign-off run |
-| hold at SS, TT and FF, routed | 0 | not yet measured after r16's hold repair; -16.9 ps at FF in func on 89 endpoints and +5.1 ps in shift (r16; r15 -7.9 and +1.9 ps); r13: -8.4 ps at FF in func on 31 endpoints, met at SS (+17.8 ps) and TT (+4.3 ps), and in shift at SS and FF (+27.9 and +4.3 ps) | flow/eco_slack.tcl and eco_report.tcl, r16; flow/eco_report.tcl, r13 |
+| setup at SS, routed | 0 | met in r17's sign-off run (slack check, every corner and mode); flow timing +10.1 ps after 156 flavour swaps (r17); earlier: +10.3 ps after r16's 1,481 flavour swaps, with the slow corner alone (r15 +11.4 ps, r13 +11.2 ps); -3.1 ps on 3 endpoints in r12's sign-off run, from m0_rvalid into egress 0's clock gate enables | flow/eco_setup.tcl and eco_slack.tcl, r16; r12 sign-off run |
+| hold at SS, TT and FF, routed | 0 | met in r17's sign-off run (slack check); flow timing at FF +2.9 ps in func and +6.8 ps in shift (r17); earlier: -16.9 ps at FF in func on 89 endpoints and +5.1 ps in shift (r16; r15 -7.9 and +1.9 ps); r13: -8.4 ps at FF in func on 31 endpoints, met at SS (+17.8 ps) and TT (+4.3 ps), and in shift at SS and FF (+27.9 and +4.3 ps) | flow/eco_slack.tcl and eco_report.tcl, r16; flow/eco_report.tcl, r13 |
 | recovery and removal | 0 | met | r12 sign-off run (func); r11 whole run (shift) |
-| slew, capacitance and port buffers | Liberty's and the SDC's limits; a buffer at every switching port | met | r12 sign-off run |
+| slew, capacitance and port buffers | Liberty's and the SDC's limits; a buffer at every switching port | not met in r17: slew at SS over the limit on 6 pins (351.7 ps against 320 ps); met in r12 | r17 and r12 sign-off runs |
 | port registers around the mean clock arrival | within 47.2 ps at every corner | 43.0 ps at SS on the routed tree | make clock-groups, runs/r12_clock_groups |
 | clock pin slew at TT | at most 60 ps | 59.5 ps | r12 sign-off run |
 | SRAM clock pins against their partner registers | balanced, or early where the timing needs it | 24 to 109 ps early at SS; balancing them opens hold misses into 10 of the 14 SRAMs at FF (to -32 ps) | make clock-groups, runs/r12_clock_groups |
 | SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | project's cell check, r12 |
 | static IR drop per rail | at most 3% | 2.15% at 141 mW | r12 sign-off run |
-| router violations | 0 | 0 after five passes (r16; r15 0 after five, r12 after six) | route stage, r16 |
+| router violations | 0 | 0 after seven passes (r17, 164 min; r16 0 after five) | route stage, r17 |
 | DRC and LVS | clean | clean | r12 sign-off run |
 | final netlist against the RTL | equal | equal, with 80 of 123,672 compare points on random cycles | r12 sign-off run |
 | scan flush and four-state reset test | pass | all 17 chains flushed; no control output unknown after reset | make scan-sim, reset-sim on r12's final netlist |
@@ -73,15 +73,19 @@ pending. Setup at SS is met in r13's own timing.
 
 Open, each with its row in `signoff/pending` where the sign-off command judges it:
 
-- Hold at FF. r13 missed by up to 8.4 ps on 31 endpoints, most of them scan paths into SI pins; r15's routed
-  database before repair by 7.9 ps, and r16's by 16.9 ps on 89 endpoints, most of them D pins. The tree stage's
-  placement estimate reads these paths 12 to 32 ps better than the routed layout, more than its 15 ps margin
-  (runs/r13). Four attempts failed (runs/r14), and r15's ECO was lost with its machine before its router ended. The
-  sixth, r16's ECO, puts 247 BUFx2 buffers at the pins of the 202 endpoints under 5 ps in either mode, where setup at
-  SS has 150 ps or more, and routes their 449 nets with the router one pass at a time. Its router stopped twice on scan-enable pins
-  without access beside the new buffers (DRT-1231), and its third start stopped on nets left open after its
-  first pass (DRT-0206). The next attempt restarts from the ECO's own database and takes up the new cells'
-  neighbours first, as r15 did (runs/r16).
+- Slew at SS (r17's sign-off run, electrical): 6 pins over 320 ps, worst 351.7 ps. The global route stage repairs
+  timing but not slew; a repair_design pass there is the next fix. Hold at FF, open since r11, is met in r17's
+  sign-off slack check, and its pending row is replaced by this one.
+- r17's sign-off run had not ended (routing, clocks, ir) at this commit, and the project's clock check fails at TT
+  on the tree's placement estimate (clock pin slew 71.6 ps against 60 ps; r12's routed tree read 59.5 ps).
+- Repeatable rebuilds: synthesis gave a different netlist in every run, differing only in the numbering of its
+  mapped nets; flow/canonical_nets.py (commit 3bddc7a) fixes the numbering, and floorplan, power grid, tree and
+  global route stage then repeat exactly. Whether global placement repeats on the fixed netlist is not yet shown,
+  and r17's database came from r16's netlist, before that fix.
+- The tree builder's level balancing (-balance_levels) is obsolete in this OpenROAD and builds the same tree; no
+  other balancing was tried (runs/r17).
+- The wall time of `make signoff` from a clean checkout was not measured; it is expected to exceed the 5-hour aim,
+  mostly in detailed routing (164 minutes).
 - r13's timing sessions read the SDC before the parasitics, so their port budgets referred to a clock pin chosen
   without wires; its figures in the table were not read again. r15 found the same order giving -7.8 ps where the
   session with parasitics first gives +11.4 ps (runs/r15).
@@ -126,7 +130,7 @@ is written to a build folder of its own for that reason, so that `make cts` and 
 `build/noc_slice`, cannot start from it.
 
 The RTL checks run with 14 jobs beside synthesis, which takes one thread. `make ci` through `.ci/run` on a clean
-clone of commit 15a12fa with an empty HOME passed in 1,273 s (21 minutes), beside r16's synthesis and global
+clone of commit 3bddc7a with an empty HOME passed in 1,015 s (17 minutes) beside r17's sign-off run; commit 15a12fa with an empty HOME passed in 1,273 s (21 minutes), beside r16's synthesis and global
 placement on 8 threads; commit 5886947 passed in 1,200 s beside the ECO's router on 12 threads;
 an earlier revision passed in 940 s (16 minutes) on 15 threads, with other builds sharing the machine. The RTL checks took 301 s
 beside synthesis, the floorplan and the power grid (398 s), and then global placement took 146 s, placement 190 s
@@ -136,7 +140,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `eco`, `finish` | the flow stages; each writes `build/noc_slice/STAGE.odb` (the last `final.odb`, `final.def`, `final.v` and `final.gds`) and restarts only when its inputs' content changes. `ROUTE_PASSES=N` stops the router after N passes, `ROUTE_THREADS` sets its threads, `ROUTE_DEADLINE` (seconds since 1970) starts no pass that would end after it, `ROUTE_STEPS` picks passes of the router's schedule by index (default r12's `0 1 3 4 5 6 7 8 9` on 12 threads, `all` for the router's own schedule), `ECO_HOLD=0` leaves the ECO's hold repair out (by default it puts delay buffers at the pins of the endpoints under 5 ps of hold at FF and routes only the changed nets, after the flavour swaps for setup), and `FINISH_FROM=route` finishes the routed database without the ECO. The route stage first runs `flow/route_memory.sh` |
+| `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `eco`, `finish` | the flow stages; each writes `build/noc_slice/STAGE.odb` (the last `final.odb`, `final.def`, `final.v` and `final.gds`) and restarts only when its inputs' content changes. `ROUTE_PASSES=N` stops the router after N passes, `ROUTE_THREADS` sets its threads, `ROUTE_DEADLINE` (seconds since 1970) starts no pass that would end after it, `ROUTE_STEPS` picks passes of the router's schedule by index (default r12's `0 1 3 4 5 6 7 8 9` on 12 threads, `all` for the router's own schedule), `ECO_HOLD=1` adds the cell-inserting hold repair kept for late functional changes (by default the ECO only swaps flavours for setup and keeps every wire; timing is repaired on the global route), and `FINISH_FROM=route` finishes the routed database without the ECO. The route stage first runs `flow/route_memory.sh` |
 | `make` | the hand-off views of the routed block in `build/noc_slice/views` (LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC for each mode, and the pin order file noc_slice_pins.txt with each pin's edge, position and layer), then the final revision's |
 | `make final-TARGET` | any target above for the final revision (final-place, final-finish, final-views, ...), in `build/noc_slice_final`, after `make final-source` applies `eco/regulator.patch` to copies of `rtl/` and `tb/`; `make final-bench` and `final-verify` run its RTL checks, and `make signoff-final` its whole sign-off |
 | `make check-revisions` | the two revisions' macros (name, master, location, orientation) and pin shapes, outline and core, compared on the final databases (floorplans with `REVISION_DB_BASE` and `REVISION_DB_FINAL`); `check-revisions-bad` shows it failing on a moved SRAM |
@@ -145,7 +149,7 @@ Other targets:
 | `make clock-groups` | clock arrivals and skew of the final design by group (port registers, SRAM clock pins, other registers, for each clock), each SRAM against the registers it exchanges data with, and the worst setup and hold slack into and out of each SRAM, at SS, TT and FF; `GROUPS_SPEF_DIR` names a folder of sign-off SPEF files (SS.spef, TT.spef, FF.spef), else the final database is extracted; `clock-groups-bad` shows it failing on a copy with an unclocked SRAM |
 | `make scan-sim`, `reset-sim` | the scan flush of all 17 chains of the final netlist (Verilator) and the four-state reset test (Icarus); each `-bad` target shows it failing on a broken netlist |
 | `make bench` | `signoff run --only lock,design,bench` |
-| `make picture`, `final_picture` | the README picture from the placed or the finished design (needs ImageMagick) |
+| `make picture`, `final_picture`, `layout_picture` | pictures of the placed or the finished design; `layout_picture` draws the README's (macros and cells by unit, no routing; needs ImageMagick) |
 | `make model` | the two Murphi models in `model/` (outside CI, about five minutes) |
 
 ## Tools
