@@ -196,7 +196,7 @@ at FF in func kept 2.9 ps of the 9.4 ps that the global route read. The finish s
 Sign-off
 --------
 
-`signoff run signoff/noc_slice.toml -j 12 --record --out build/signoff/noc_slice` was started at 09:1x UTC on the
+`signoff run signoff/noc_slice.toml -j 12 --record --out build/signoff/noc_slice` was started at 09:17 UTC on the
 finished database (flow of commit 5c279e8). When this record was written (11:10 UTC) these checks had ended, all
 passing: lock, design, bench, size, structure, coverage, equiv, mutants (survivors 91 and 100 as before), gatesim
 (24 of 24), crossings, rtl, placement, lvs, power, drc, grid. The timing checks (parasitics, corners, slack,
