@@ -8,6 +8,7 @@
   "rtl/noc_rr_arbiter.sv",
   "rtl/noc_sync.sv",
   "rtl/noc_reset_sync.sv",
+  "rtl/noc_gate_sync.sv",
   "rtl/noc_sram_128x64.sv",
   "rtl/noc_apb_bridge.sv",
   "rtl/noc_regs.sv",
@@ -67,10 +68,10 @@
    "+test=errors",
    "+test=wstall",
    "+test=qos",
-   "+test=reset",
-   "+test=apb",
-   "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=reset +verilator+rand+reset+2 +verilator+seed+21",
+   "+test=apb +verilator+rand+reset+2 +verilator+seed+23",
+   "+test=random +seed=1 +verilator+rand+reset+2 +verilator+seed+26",
+   "+test=random +seed=2 +verilator+rand+reset+2 +verilator+seed+29"
   ]
  },
  "spec": "doc/spec.rst",

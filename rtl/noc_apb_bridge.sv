@@ -93,7 +93,8 @@ module noc_apb_bridge (
   assign apb_start = apb_psel && apb_penable && !apb_pready && !waiting;
   assign reject = apb_start && !noc_ready;
   assign launch = apb_start && noc_ready && served_phase_seen == request_phase;
-  assign complete = waiting && served_phase_seen == request_phase;
+  // A waiting access also ends, with PSLVERR, once this side sees a noc_clk reset, so that it needs no noc_clk edge.
+  assign complete = waiting && (served_phase_seen == request_phase || !noc_ready);
   assign fail = reject || fault || !noc_ready || result_error;
 
   always_ff @(posedge apb_clk) begin

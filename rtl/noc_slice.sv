@@ -252,11 +252,12 @@ module noc_slice
 
     // The pin gates of each row and channel get their own reset synchronizer, so each gate input is a flop with a
     // few loads beside its pins. Plain synchronizer flops would be merged by synthesis into one for all the pins.
-    noc_reset_sync u_west_gate (
+    noc_gate_sync u_west_gate (
       .clk(noc_clk),
-      .rst_in_n(noc_rst_sync_n),
+      .rst_pin_n(noc_rst_n),
+      .rst_sync_n(noc_rst_sync_n),
       .test_mode,
-      .rst_out_n(west_gate_n[row])
+      .gate_n(west_gate_n[row])
     );
 
   end
@@ -270,11 +271,12 @@ module noc_slice
       .rst_out_n(egress_rst_n[channel])
     );
 
-    noc_reset_sync u_east_gate (
+    noc_gate_sync u_east_gate (
       .clk(noc_clk),
-      .rst_in_n(noc_rst_sync_n),
+      .rst_pin_n(noc_rst_n),
+      .rst_sync_n(noc_rst_sync_n),
       .test_mode,
-      .rst_out_n(east_gate_n[channel])
+      .gate_n(east_gate_n[channel])
     );
 
   end
@@ -337,8 +339,9 @@ module noc_slice
     .group_limit
   );
 
-  // Every valid and ready pin is gated by the synchronized reset, whose assertion is asynchronous, so no transfer
-  // completes on the edges between a reset pin falling and the unit flops clearing.
+  // Every valid and ready pin is gated by its row's or channel's gate synchronizer, which the reset pin clears
+  // without a clock edge, so no transfer completes on the edges between a reset pin falling and the unit flops
+  // clearing.
 
   // west pins, index = port
   logic [3:0]          s_awvalid;

@@ -24,7 +24,7 @@ top = "noc_slice_tb"
 files = ["build/noc_slice_final/source/tb/noc_tb_pkg.sv", "build/noc_slice_final/source/tb/noc_tb_probe.sv", "build/noc_slice_final/source/tb/noc_tb_monitor.sv", "build/noc_slice_final/source/tb/noc_tb_master.sv", "build/noc_slice_final/source/tb/noc_tb_controller.sv", "build/noc_slice_final/source/tb/noc_tb_apb.sv", "build/noc_slice_final/source/tb/noc_ref_buckets.sv", "build/noc_slice_final/source/tb/noc_ref_model.sv", "build/noc_slice_final/source/tb/noc_slice_tb.sv"]
 defines = ["NOC_FINAL", "NOC_BUCKET_PROBES"]
 timescale = "1ns/1ps"
-plusargs = ["+test=demote,retune", "+test=rate,burst", "+test=reset", "+test=apb"]
+plusargs = ["+test=demote,retune", "+test=rate,burst", "+test=reset +verilator+rand+reset+2 +verilator+seed+21", "+test=apb +verilator+rand+reset+2 +verilator+seed+23"]
 
 # the regulator's figures at the pins
 [[goal]]

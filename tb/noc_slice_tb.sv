@@ -8,8 +8,14 @@ module noc_slice_tb;
   logic apb_rst_n = 1'b1;
   real  noc_half_ns = 0.4715;
   real  period_ns = 0.943;
+  bit   noc_clk_run = 1'b1;
+  event noc_tick;
 
-  always #(noc_half_ns) noc_clk = ~noc_clk;
+  // noc_tick keeps the clock's phase while it is held low
+  always #(noc_half_ns) begin
+    noc_clk = noc_clk_run ? ~noc_clk : 1'b0;
+    -> noc_tick;
+  end
   always #5 apb_clk = ~apb_clk;
 
   // pins
@@ -455,6 +461,14 @@ module noc_slice_tb;
   logic [5:0] bid_log [4][$];
   int shift_east_read_beats [4] = '{default: 0};
   int shift_west_write_beats [4] = '{default: 0};
+  bit round_trip_track = 0;
+  int round_trip_longest = 0;
+  int round_trip_count = 0;
+  longint round_trip_total = 0;
+  int line_taken [longint];
+  logic [39:0] read_burst_addr [4][64][$];
+  logic [3:0] read_burst_len [4][64][$];
+  int read_burst_beat [4][64] = '{default: '{default: 0}};
 
   initial begin
     for (int port = 0; port < 4; port++) begin
@@ -512,16 +526,63 @@ module noc_slice_tb;
       if (fakeregfile_pins::scan_en && m_rvalid[channel] && m_rready[channel])
         shift_east_read_beats[m_rid[channel][6:5]]++;
     end
+    if (round_trip_track)
+      track_round_trip();
     s_rvalid_seen <= s_rvalid;
     s_bvalid_seen <= s_bvalid;
     m_arvalid_seen <= m_arvalid;
     m_awvalid_seen <= m_awvalid;
   end
 
+  // Each read sub-request is followed from its AR at the east pins, keyed by port and line, to its last beat at the
+  // west pins, where the beats of one ID come in AR order. Its slot was allocated six edges ahead of the AR
+  // handshake at the earliest and freed two edges before the west handshake of its last beat.
+  function automatic void track_round_trip();
+    logic [5:0] id;
+    logic [35:0] beat_address;
+    int beat;
+    int held;
+    for (int channel = 0; channel < 2; channel++)
+      if (m_arvalid[channel] && m_arready[channel])
+        line_taken[{m_arid[channel][6:5], m_araddr[channel][39:6]}] = now;
+    for (int port = 0; port < 4; port++) begin
+      if (s_arvalid[port] && s_arready[port]) begin
+        read_burst_addr[port][s_arid[port]].push_back(s_araddr[port]);
+        read_burst_len[port][s_arid[port]].push_back(s_arlen[port]);
+      end
+      if (s_rvalid[port] && s_rready[port]) begin
+        id = s_rid[port];
+        if (read_burst_addr[port][id].size() == 0) begin
+          fail($sformatf("s%0d R of id %h with no read of that ID tracked", port, id));
+          continue;
+        end
+        beat = read_burst_beat[port][id];
+        beat_address = read_burst_addr[port][id][0][39:4] + 36'(beat);
+        if (round_trip_enable && (beat_address[1:0] == 2'd3 || beat == int'(read_burst_len[port][id][0]))) begin
+          held = now - line_taken[{2'(port), beat_address[35:2]}] + 4;
+          round_trip_count++;
+          round_trip_total += held;
+          round_trip_longest = (held > round_trip_longest) ? held : round_trip_longest;
+        end
+        if (beat == int'(read_burst_len[port][id][0])) begin
+          void'(read_burst_addr[port][id].pop_front());
+          void'(read_burst_len[port][id].pop_front());
+          read_burst_beat[port][id] = 0;
+        end else begin
+          read_burst_beat[port][id] = beat + 1;
+        end
+      end
+    end
+  endfunction
+
   // nothing offered or accepted while the slice is in reset
+  function automatic logic [29:0] gated_outputs();
+    return {s_awready, s_wready, s_arready, s_bvalid, s_rvalid, m_awvalid, m_wvalid, m_arvalid, m_bready, m_rready};
+  endfunction
+
   function automatic void check_gated(string moment);
     logic [29:0] outputs;
-    outputs = {s_awready, s_wready, s_arready, s_bvalid, s_rvalid, m_awvalid, m_wvalid, m_arvalid, m_bready, m_rready};
+    outputs = gated_outputs();
     if (outputs != '0)
       fail($sformatf("%s: ready or valid high (awready %b wready %b arready %b bvalid %b rvalid %b, east %b)", moment,
                      s_awready, s_wready, s_arready, s_bvalid, s_rvalid, outputs[9:0]));
@@ -700,10 +761,20 @@ module noc_slice_tb;
 
   // reset sequences, releasing between edges
   task automatic power_on();
-    #0.2;
+    // Assertions stay off until the resets have reached every unit. From a power-up state a unit can come out of
+    // reset for the first noc_clk edge, because its synchronizer saw no falling edge.
+    $assertoff;
+    #0.1;
     noc_rst_n = 1'b0;
     apb_rst_n = 1'b0;
+
+    // both resets low and no clock edge since they fell
+    #0.1;
+    check_gated("100 ps after both resets fell");
+    if (apb_pready)
+      fail("apb_pready high 100 ps after both resets fell");
     repeat (4) @(posedge apb_clk);
+    $asserton;
     gate_check_enable = 1'b1;
     #2.3;
     apb_rst_n = 1'b1;
@@ -719,6 +790,28 @@ module noc_slice_tb;
     @(posedge noc_clk);
     #(noc_half_ns * 0.6);
     noc_rst_n = 1'b0;
+  endtask
+
+  // falls mid-cycle once a valid pin is high, and every gated pin must be low before the next edge
+  task automatic noc_reset_under_traffic(string what);
+    logic [29:0] pins;
+    logic [11:0] valids;
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge noc_clk);
+      #(noc_half_ns * 0.6);
+      valids = {s_bvalid, s_rvalid, m_awvalid, m_wvalid, m_arvalid};
+      waited++;
+    end while (valids == '0 && waited < 200);
+    pins = gated_outputs();
+    if (valids == '0)
+      fail($sformatf("%s: no valid pin high when noc_rst_n falls", what));
+    noc_rst_n = 1'b0;
+    #0.001;
+    check_gated($sformatf("%s, 1 ps after noc_rst_n fell with pins %b", what, pins));
+    #(noc_half_ns * 1.2);
+    check_gated($sformatf("%s, just before the next noc_clk edge", what));
   endtask
 
   task automatic noc_reset_release();
@@ -786,6 +879,9 @@ module noc_slice_tb;
   endtask
 
   // four ports reading, then writing, then both, evenly over both channels
+  localparam int WORKLOAD_BURSTS = 224;
+  localparam int WORKLOAD_WINDOW = 6000;
+
   task automatic test_workload();
     int start_read;
     int start_write;
@@ -793,11 +889,13 @@ module noc_slice_tb;
     string names [3];
     names = '{"read_beats_per_kcycle", "write_beats_per_kcycle", "mixed_beats_per_kcycle"};
     quiet_setup();
-    for (int channel = 0; channel < 2; channel++)
-      set_controller(channel, 60, 80, 40, 60, 100, 0, 1'b0);
+    round_trip_track = 1'b1;
     for (int phase = 0; phase < 3; phase++) begin
+      // The read phase takes the controller latency up to where the longest round trip is just under 128 cycles.
+      for (int channel = 0; channel < 2; channel++)
+        set_controller(channel, (phase == 0) ? 90 : 60, (phase == 0) ? 111 : 80, 40, 60, 100, 0, 1'b0);
       /* verilator unroll_disable */
-      for (int count = 0; count < 64; count++) begin
+      for (int count = 0; count < WORKLOAD_BURSTS; count++) begin
         for (int port = 0; port < 4; port++) begin
           logic [39:0] addr;
           addr = {4'(port + 1), 4'(phase), 20'h0, 12'h0} + 40'(count * 256);
@@ -810,12 +908,36 @@ module noc_slice_tb;
       wait_cycles(400);
       start_read = west_read_beats;
       start_write = west_write_beats;
-      wait_cycles(1000);
+      memory_round_trip_longest = 0;
+      round_trip_longest = 0;
+      round_trip_count = 0;
+      round_trip_total = 0;
+      round_trip_enable = 1'b1;
+      wait_cycles(WORKLOAD_WINDOW);
+      round_trip_enable = 1'b0;
+      for (int port = 0; port < 4; port++)
+        if (!master_count[port].busy)
+          fail($sformatf("%s: port %0d ran out of requests inside the measured window", names[phase], port));
       beats = (phase == 1) ? 0 : west_read_beats - start_read;
       beats += (phase == 0) ? 0 : west_write_beats - start_write;
-      $display("FIGURE %s %0d", names[phase], beats);
+      $display("FIGURE %s %0d", names[phase], beats * 1000 / WORKLOAD_WINDOW);
+
+      // Every read slot stays busy, so a slot is held 96 x 4 / 2 = 192 cycles on average (Little's law) at any
+      // controller latency. The round trip held under 128 is the one the memory presents, without the wait at the
+      // R output and behind earlier slots of an ID.
+      if (phase != 1)
+        $display("%s: round trip of the memory %0d cycles at most, slot held %0d on average and %0d at most (%0d reads)",
+                 names[phase], memory_round_trip_longest,
+                 (round_trip_count > 0) ? int'(round_trip_total / round_trip_count) : 0, round_trip_longest,
+                 round_trip_count);
+      if (phase == 0) begin
+        $display("FIGURE read_round_trip_cycles %0d", memory_round_trip_longest);
+        if (memory_round_trip_longest < 120 || memory_round_trip_longest >= 128)
+          fail($sformatf("read phase: longest round trip %0d cycles, not just under 128", memory_round_trip_longest));
+      end
       drain(names[phase], 6000);
     end
+    round_trip_track = 1'b0;
 
     // one port reading alone
     /* verilator unroll_disable */
@@ -2221,6 +2343,22 @@ module noc_slice_tb;
   localparam int RESET_ACCEPT_EDGE = 5;
   localparam int LATENCY_LIMIT = 8;
   localparam int APB_ACCESS_CYCLES = 5;
+  localparam int APB_CUT_EDGES = 4;
+
+  // every gated pin low after each edge before the one that opens them, and every ready high after it
+  task automatic check_release(string what, int open_edge);
+    logic [13:0] readies;
+    for (int edge_index = 1; edge_index <= open_edge; edge_index++) begin
+      @(posedge noc_clk);
+      #(noc_half_ns * 0.2);
+      readies = {s_awready, s_wready, s_arready, m_bready, m_rready};
+      if (edge_index < open_edge)
+        check_gated($sformatf("%s, after noc_clk edge %0d from the rise of noc_rst_n", what, edge_index));
+      else if (readies != '1)
+        fail($sformatf("%s: ready pins %b after noc_clk edge %0d from the rise of noc_rst_n, expected all high", what,
+                       readies, edge_index));
+    end
+  endtask
 
   // Releases noc_rst_n and presents a read and a write from the first edge after the rise. Their masters insert no
   // gap, so the edge of each handshake is fixed by the slice alone.
@@ -2248,6 +2386,7 @@ module noc_slice_tb;
     master_setting[write_port].w_gap_percent = 0;
     push_read(read_port, 6'd1, on_channel(pages[read_port], read_channel), 4'd0, 4'd0);
     push_write(write_port, 6'd1, on_channel(pages[write_port], write_channel), 4'd0, 4'd0, 0);
+    check_release(what, accept_edge - 1);
 
     // nothing else is in flight, so each stage is measured without contention
     waited = 0;
@@ -2405,7 +2544,7 @@ module noc_slice_tb;
       fail("reset test: no traffic in flight when the reset falls");
 
     // noc_rst_n falling mid-cycle under traffic
-    noc_reset_assert();
+    noc_reset_under_traffic("reset under traffic");
     wait_cycles(4);
     apb_write(QOS_HIGH, 32'd5, 1'b1);
     wait_cycles(4);
@@ -2475,6 +2614,80 @@ module noc_slice_tb;
     check_registers();
     drain("traffic across apb reset", 8000);
     finish_test("reset");
+  endtask
+
+  // An access to AGE_LIMIT is cut by noc_rst_n 1 to 3 ns after the edge that samples its setup phase or its first
+  // access cycle, and noc_clk is held low from the fall, so that only the apb_clk side can end it.
+  task automatic apb_cut_round(bit write, bit after_access_edge, bit clock_in_reset, int round);
+    logic [31:0] data;
+    string what;
+    int waited;
+    data = 32'(8'h90 + round);
+    what = write ? "APB write" : "APB read";
+    what = {what, " of AGE_LIMIT cut by noc_rst_n after its ", after_access_edge ? "first access" : "setup"};
+    what = {what, " edge, noc_clk restarted ", clock_in_reset ? "in reset" : "at release"};
+    apb.start(write, AGE_LIMIT, data);
+    waited = 0;
+    do begin
+      @(posedge apb_clk);
+      #0.001;
+      waited++;
+    end while (!(apb_psel && apb_penable) && waited < 4);
+    if (after_access_edge)
+      @(posedge apb_clk);
+
+    // the fall is kept half a phase away from any noc_clk edge
+    #(real'($urandom_range(2200, 1000)) / 1000.0);
+    @(noc_tick);
+    #(noc_half_ns * 0.5);
+    if (apb.done || apb_pready)
+      fail($sformatf("%s: answered before noc_rst_n fell", what));
+    noc_clk_run = 1'b0;
+    noc_rst_n = 1'b0;
+
+    waited = 0;
+    while (!apb.done && waited < APB_CUT_EDGES) begin
+      @(posedge apb_clk);
+      #0.001;
+      waited++;
+    end
+    if (!apb.done)
+      fail($sformatf("%s: no apb_pready within %0d apb_clk edges with noc_clk held", what, APB_CUT_EDGES));
+    else if (!apb.error)
+      fail($sformatf("%s: ended without PSLVERR", what));
+    repeat (2) @(posedge apb_clk);
+
+    if (clock_in_reset) begin
+      noc_clk_run = 1'b1;
+      repeat (3) @(posedge apb_clk);
+      noc_reset_release();
+      check_release(what, RESET_ACCEPT_EDGE - 1);
+    end else begin
+      @(noc_tick);
+      #(noc_half_ns * 0.5);
+      noc_rst_n = 1'b1;
+      noc_clk_run = 1'b1;
+      check_release(what, RESET_ACCEPT_EDGE - 1);
+    end
+
+    // an access that never ended is let go before the next one starts
+    waited = 0;
+    while (!apb.done && waited < 40) begin
+      @(posedge apb_clk);
+      waited++;
+    end
+    if (!apb.done) begin
+      fail($sformatf("%s: never ended", what));
+      $finish;
+    end
+
+    // no effect, and later accesses pair with their own answers once the window has passed
+    repeat (6) @(posedge apb_clk);
+    expect_reset_values();
+    check_registers();
+    apb_write(AGE_LIMIT, ~data, 1'b0);
+    apb_write(QOS_MID, 32'(round % 16), 1'b0);
+    check_registers();
   endtask
 
   task automatic test_apb();
@@ -2561,6 +2774,12 @@ module noc_slice_tb;
     expect_reset_values();
     check_registers();
     expect_idle_status(1'b1);
+
+    // accesses cut by noc_rst_n with noc_clk stopped
+    /* verilator unroll_disable */
+    for (int round = 0; round < 8; round++)
+      apb_cut_round(round[0], round[1], round[2], round);
+    expect_idle_status(1'b1);
   endtask
 
   task automatic test_random(int seed);
@@ -2616,7 +2835,7 @@ module noc_slice_tb;
     power_on();
     case (test)
       "workload": begin
-        watchdog_limit = 30000;
+        watchdog_limit = 40000;
         test_workload();
       end
       "latency": begin

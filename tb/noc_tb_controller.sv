@@ -50,6 +50,9 @@ module noc_tb_controller
   int          read_beats [POOL];
   int          read_sent [POOL];
   int          read_due [POOL];
+  int          read_taken [POOL];
+  int          read_first [POOL];
+  int          read_stalled [POOL];
   int          read_serial [POOL];
   int          read_queue [128][$];
   int          read_count = 0;
@@ -95,6 +98,9 @@ module noc_tb_controller
       read_beats[index] = 0;
       read_sent[index] = 0;
       read_due[index] = 0;
+      read_taken[index] = 0;
+      read_first[index] = 0;
+      read_stalled[index] = 0;
       read_serial[index] = 0;
       bresp_live[index] = 1'b0;
       bresp_id[index] = '0;
@@ -135,6 +141,16 @@ module noc_tb_controller
       if (read_live[entry] && int'(read_id[entry][6:5]) == port)
         beats += read_beats[entry] - read_sent[entry];
     return beats;
+  endfunction
+
+  // The slot is allocated six edges ahead of the AR handshake at the earliest, and freed six edges after the R
+  // handshake of its last beat when no earlier slot of its ID holds it. The cycles that a due entry waited at the R
+  // output are left out, because the slice's own spare slots queue them there and not the memory.
+  function automatic void note_round_trip(int entry);
+    int round_trip;
+    round_trip = now - read_taken[entry] + 12 - (read_first[entry] - read_due[entry] - 1) - read_stalled[entry];
+    if (round_trip > memory_round_trip_longest)
+      memory_round_trip_longest = round_trip;
   endfunction
 
   function automatic void write_memory(logic [35:0] beat_address, logic [127:0] data, logic [15:0] strb);
@@ -264,15 +280,23 @@ module noc_tb_controller
         read_beats[entry] = int'(arlen) + 1;
         read_sent[entry] = 0;
         read_due[entry] = now + latency(setting.read_latency_min, setting.read_latency_max);
+        read_taken[entry] = now;
+        read_stalled[entry] = 0;
         read_serial[entry] = serial++;
         read_queue[arid].push_back(entry);
         read_count++;
       end
 
       // read data
+      if (rvalid && !rready && read_current >= 0)
+        read_stalled[read_current]++;
       if (rvalid && rready) begin
+        if (read_sent[read_current] == 0)
+          read_first[read_current] = now;
         read_sent[read_current]++;
         if (read_sent[read_current] == read_beats[read_current]) begin
+          if (round_trip_enable)
+            note_round_trip(read_current);
           read_live[read_current] = 1'b0;
           void'(read_queue[read_id[read_current]].pop_front());
           read_count--;

@@ -79,6 +79,10 @@ package noc_tb_pkg;
   // east controller settings by channel
   controller_setting_t controller_setting [2];
 
+  // longest read round trip that the controllers alone would give
+  bit round_trip_enable = 0;
+  int memory_round_trip_longest = 0;
+
   function automatic void default_settings();
     for (int port = 0; port < 4; port++) begin
       master_setting[port] = '{100, 100, 0, 0, 0, 1'b0, 1'b0, 1'b0, 1'b0};
