@@ -177,8 +177,8 @@ WLAST              high on the last beat of each sub-request
 ================== =========================================================================================
 
 On each channel and direction, at most one transaction is outstanding on a downstream ID at a time. A read slot is
-reused only after the read of its last beat from the reorder SRAM has been issued, and a write tag only after its B
-has returned. Read slots and write tags are allocated lowest free first, as are the write slots at each egress.
+reused only after the read of its last beat from the reorder SRAM has been issued, and a write tag only after it has
+been released. Read slots and write tags are allocated lowest free first, as are the write slots at each egress.
 While both outputs of an egress can take a request, one waiting queue entry is granted every cycle. An AR and an AW with the same ID value are unrelated. W beats leave in AW order, and AW may be issued
 before the beats of its sub-request have arrived from the master.
 
@@ -247,7 +247,8 @@ delays the later sub-request at its port until the stated event, and the sub-req
        memory.
    * - an APB access in progress when noc_rst_n falls, or one that starts in the window after a noc_clk reset
        given under Registers
-     - PSLVERR, no effect.
+     - PSLVERR, no effect. An access whose apb_pready rises at the first apb_clk edge after the fall may complete
+       without PSLVERR, a read with the value from before the reset.
    * - an APB access in progress when apb_rst_n falls
      - The access ends without PREADY. A write may or may not have taken effect.
 
@@ -274,7 +275,8 @@ read.
    * - write tag
      - 32 per port
      - the header is sent
-     - its downstream B has returned
+     - its downstream B has returned and the earlier tags of its AXI ID have been released; the last tag of a burst
+       is also held while the port's B output is full
    * - egress write slot
      - 8 per port and channel
      - the header is sent
@@ -336,7 +338,8 @@ write takes the field's bits of apb_pwdata and ignores the others.
      - STATUS
      - [0] IDLE
      - 1
-     - RO. IDLE is 1 when nothing is outstanding anywhere in the slice.
+     - RO. IDLE is 0 from the acceptance of an address, or of a W beat ahead of its AW, until the last R or the B
+       of its burst has been taken at the west port.
    * - 0x40 to 0x7C
      - reserved, base revision
      - 
@@ -396,8 +399,8 @@ apb_pready rises for it, with the clocks at their nominal periods.
 The bridge samples apb_pwrite, apb_paddr and apb_pwdata at the first apb_clk edge of the access phase.
 apb_pready stays low in the access phase until the access has been performed in noc_clk. With the clocks at their
 nominal periods, an access takes the setup cycle and five access cycles (four wait states): the request is performed
-in noc_clk within the first apb_clk cycle, and the answer takes two synchronizer stages and the apb_pready register. An access answered with PSLVERR in the
-window after a noc_clk reset has one wait state. apb_prdata and apb_pslverr are valid while apb_pready is high.
+in noc_clk within the first apb_clk cycle, and the answer takes two synchronizer stages and the apb_pready register. An access answered with PSLVERR during
+a noc_clk reset or in the window after it has one wait state. apb_prdata and apb_pslverr are valid while apb_pready is high.
 
 Resets
 ------
@@ -434,7 +437,8 @@ Payload outputs (IDs, addresses, data and responses) are undefined while their v
 Latency and rate
 ----------------
 
-The testbench prints each figure as a FIGURE line with the name below.
+The testbench prints each figure as a FIGURE line with the name below. Rates are means over at least 6,000 cycles
+of steady traffic.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +460,8 @@ The testbench prints each figure as a FIGURE line with the name below.
    * - read_beats_per_kcycle
      - at least 1950
      - R beats at the west ports per 1000 cycles, four ports reading evenly with line-aligned 16-beat bursts, random
-       return order and a round trip under 96 cycles.
+       order of whole transactions (the beats of each downstream read back to back) and a round trip under 128
+       cycles. With beats of different IDs interleaved the rate is lower and not specified.
    * - write_beats_per_kcycle
      - at least 1950
      - W beats accepted at the west ports per 1000 cycles, four ports writing evenly.

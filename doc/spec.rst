@@ -211,8 +211,9 @@ Each queue entry gets a class from its AxQOS: class 2 when AxQOS is at least QOS
 QOS_MID, and class 0 (best effort) otherwise. Each entry counts its cycles in the queue, and an entry whose count has
 reached AGE_LIMIT is aged. The class and the aged state are recomputed every cycle from the registers, so a register
 write applies to entries already queued. An entry is eligible when the output of its direction can take it, to
-avoid a controller that holds AWREADY low stopping the grant of reads. Every cycle the arbiter grants one eligible
-entry, chosen in this order:
+avoid a controller that holds AWREADY low stopping the grant of reads. An output can take entries until it holds
+three granted sub-requests of its direction (grant register, skid and output register). Every cycle the arbiter
+grants one eligible entry, chosen in this order:
 
 #. If any entry is aged, the oldest aged entry is granted, whatever its direction.
 #. Otherwise the highest class present is chosen.
@@ -316,7 +317,8 @@ Response, channel 1 to port 0:
 
 The read of a beat at t+6 always falls one edge after its write at t+5. Every request to the far channel takes 7
 cycles and every request to the near channel 6, one register less in the column. The responses to the far outer row
-take 7 cycles and all others 6. A write response takes 6 cycles on the farthest pairs. All are within the limit of 8.
+take 7 cycles and all others 6. A write response takes at most 6 cycles on every pair, and 6 on the farthest. All
+are within the limit of 8.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +345,12 @@ take 7 cycles and all others 6. A write response takes 6 cycles on the farthest 
      - 6
      - 8
    * - write response, farthest pairs
-     -
      - 6
+     - 6
+     - 8
+   * - write response, all other pairs
+     - at most 6
+     - 5
      - 8
 
 The measured figures are the maximum over the pairs of each group in the testbench's latency run. The other pairs
@@ -358,10 +364,11 @@ read beats and two write beats per cycle. Shorter sub-requests are limited by th
 on a channel.
 
 The round trip of a read is the time its slot is held, from allocation to the read of its last beat from the reorder
-SRAM. Let L be the controller latency from the AR handshake to the first R handshake. In the request table the slot is
-allocated at edge t+2, and the AR handshake follows six edges later at the earliest. In the response table the first
-beat is read from the SRAM five edges after its R handshake, the fourth beat three edges after that, and the slot is
-free one edge later. A four-beat slot is therefore held for 6 + L + 9 = L + 15 cycles on the longest paths and L + 13
+SRAM. A slot is also held while its beats wait for the earlier slots of its burst and AXI ID, so the round trip
+includes that wait. Let L be the controller latency from the AR handshake to the first R handshake. In the request
+table the slot is allocated at edge t+2, and the AR handshake follows six edges later at the earliest. In the
+response table the first beat is read from the SRAM five edges after its R handshake, the fourth beat three edges
+after that, and the slot is free one edge later. A four-beat slot is therefore held for 6 + L + 9 = L + 15 cycles on the longest paths and L + 13
 on the shortest. One slot carries four beats per round trip, and a port reading alone gets
 
    rate = min(1, 4 x ROB_SLOTS / round trip) beats per cycle,
@@ -379,30 +386,32 @@ line-aligned bursts, because a line-aligned 16-beat burst takes 4 slots and an u
      - Derivation
    * - four ports reading evenly
      - 2
-     - 2015
+     - 1979
      - Each controller R channel returns one beat per cycle. Each port needs 0.5, which its slots give while
        4 x ROB_SLOTS / round trip is at least 0.5, a round trip of up to 192 cycles.
    * - four ports writing evenly
      - 2
-     - 1995
+     - 1999
      - Each controller W channel takes one beat per cycle. Each port sends 0.5 beat per cycle, a quarter to each
        channel, with 8 write slots (32 beats) per channel held only until the beats leave the egress.
    * - reads and writes at once
      - 4
-     - 3999
+     - 3991
      - Each channel takes one header every two cycles (a quarter for each direction), one write beat on the data
        sub-lane and one R beat on the response lanes, each within one flit per cycle.
    * - one port reading
-     - 1
-     - 951
-     - By the formula above.
+     - 1 while the round trip stays under 96 cycles
+     - 945
+     - By the formula above. With controller latencies of 60 to 80 cycles the wait for earlier slots of the same ID
+       holds slots past 96 cycles, and the rate is about 950.
    * - one ID writing unaligned 16-beat bursts back to back
      - 1
      - 1000
      - The beat masks of consecutive bursts do not overlap, so no write is held.
 
-The figures were measured by the testbench's workload run, with a controller read latency of 60 to 80 cycles, which
-keeps the round trip under 96 cycles, and the unaligned writes by its sameline run on one port.
+The figures come from the testbench's workload run, as means over 6,000 cycles for four ports and over 1,000 cycles
+for one port. Its four-port read phase has a controller read latency of 90 to 111 cycles, so the longest round trip
+that the controllers present is 127 cycles, and its other phases 60 to 80 cycles. The unaligned writes were measured by its sameline run on one port.
 
 Two further limits hold for a single port. The reorder unit merges its two lanes at one beat per cycle, which is also
 the port's R rate. A queue entry credit is usable again about 8 cycles after its header leaves the port on the longest
