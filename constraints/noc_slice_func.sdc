@@ -68,7 +68,11 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[16]}]
 
 # resets
 # The reset pins are asserted asynchronously and released through the two-flop reset synchronizers. Each is bound
-# to one noc_clk period, which covers the clear pins and the gated ready and valid outputs.
+# to one noc_clk period. The timer holds to it only the set and clear pins of the flops that each pin drives
+# directly (u_noc_reset, u_apb_reset and the six pin-gate synchronizers), because its set and clear to output arcs
+# are off. scripts/check_reset_paths.tcl enables those arcs and times the fall at the 30 gated ready and valid pins
+# and at apb_pready against one period of the pin's clock, since the assertion has no launch edge and every master
+# is reset with noc_rst_n.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {noc_rst_n apb_rst_n}]
 # An asynchronous assertion has no hold requirement.
 set_false_path -hold -from [get_ports {noc_rst_n apb_rst_n}]

@@ -36,8 +36,16 @@ puts [lindex $summary end]
 set cells_routed [llength [$block getInsts]]
 
 # Repair on the global route's parasitics, before the detailed router, with the margins of
-# flow/noc_slice/repair_settings.tcl. Setup first, at the slow corner with scan_en held. Buffer removal is left
-# out, so that the port buffers stay.
+# flow/noc_slice/repair_settings.tcl. Slew and capacitance first: r17 met them on the placement estimate with a
+# 20% margin and still had 6 pins over the 320 ps limit at SS once routed, worst 351.7 ps.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set cells_electrical [llength [$block getInsts]]
+lappend summary [slack_line "slew repair, func"]
+puts [lindex $summary end]
+
+# Setup at the slow corner with scan_en held. Buffer removal is left out, so that the port buffers stay.
 repair_timing -setup -setup_margin $grt_setup_margin -skip_buffer_removal \
   -max_buffer_percent $grt_setup_buffer_percent -max_repairs_per_pass $grt_max_repairs_per_pass -verbose
 set cells_setup [llength [$block getInsts]]
@@ -52,6 +60,12 @@ set_case_analysis 0 [get_ports scan_en]
 set cells_hold [llength [$block getInsts]]
 lappend summary [slack_line "hold repair, func"]
 puts [lindex $summary end]
+
+# hold buffers on long nets can break the slew limit again
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_cap_margin
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set cells_second_electrical [llength [$block getInsts]]
 
 # The shift mode is not repaired here: its constraints can't be loaded after the func ones in one session
 # (OpenSTA keeps the ports' input delays with a reference pin). Its hold was repaired at the tree stage
@@ -74,10 +88,12 @@ lappend summary [slack_line "repaired, func"]
 set end_cells [llength [$block getInsts]]
 lappend summary "" "| cells | count |" "|---|---|" \
   "| before repair | $cells_routed |" \
-  "| setup repair, func | [expr {$cells_setup - $cells_routed}] |" \
+  "| slew repair | [expr {$cells_electrical - $cells_routed}] |" \
+  "| setup repair, func | [expr {$cells_setup - $cells_electrical}] |" \
   "| hold repair, func | [expr {$cells_hold - $cells_setup}] |" \
+  "| second slew repair | [expr {$cells_second_electrical - $cells_hold}] |" \
   "| after repair | $end_cells |" \
-  "" "margins: setup $grt_setup_margin ps, hold $grt_hold_margin ps"
+  "" "margins: setup $grt_setup_margin ps, hold $grt_hold_margin ps, slew $grt_slew_margin%, capacitance $grt_cap_margin%"
 set file [open $build_dir/reports/route_global_summary.txt w]
 puts $file [join $summary \n]
 close $file

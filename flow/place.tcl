@@ -39,6 +39,56 @@ foreach inst [$block getInsts] {
 source flow/scan.tcl
 write_stage scan
 
+# Each pin-gate synchronizer and its test_mode select are moved to the middle of the AND gates that they feed at the
+# pins. Global placement puts all six together at mid-height, 100 to 150 um from their gates, and that wire is on the
+# reset's asynchronous path from noc_rst_n to every gated pin.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^g_(row|egress)_reset\\\[\d\\\]\.u_(west|east)_gate\.u_sync\.second_stage_n_reg$} [$inst getName]]} {
+    continue
+  }
+  set prefix [string range [$inst getName] 0 [expr {[string first .u_sync. [$inst getName]] - 1}]]
+  set select {}
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend select [$iterm getInst]
+    }
+  }
+  if {[llength $select] != 1} {
+    error "gate synchronizer $prefix drives [llength $select] cells, not one select"
+  }
+  set select [lindex $select 0]
+  foreach iterm [$select getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate_net [$iterm getNet]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  set gates 0
+  foreach iterm [$gate_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr gates
+    }
+  }
+  set x [expr {$sum_x / $gates}]
+  set y [expr {$sum_y / $gates}]
+  set cells [list $select [$block findInst $prefix.u_sync.second_stage_n_reg] [$block findInst $prefix.u_sync.first_stage_reg]]
+  foreach cell $cells {
+    $cell setLocation $x $y
+    incr moved
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  puts [format "gate synchronizer %s: %d gates, moved to (%.1f, %.1f) um" $prefix $gates [expr {double($x) / $dbu}] \
+    [expr {double($y) / $dbu}]]
+}
+if {$moved != 18} {
+  error "moved $moved gate synchronizer cells, not 18"
+}
+
 read_constraints $sdc_func
 check_constraints
 set_kit_rc

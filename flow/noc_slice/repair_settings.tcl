@@ -4,6 +4,10 @@
 # (scripts/endpoint_slack.tcl); runs/r17_global_route_repair.rst gives the derivation.
 set grt_setup_margin 5
 set grt_hold_margin 12
+# slew and capacitance margins in percent, less than placement's 20% because the global route's parasitics are
+# nearer the routed ones
+set grt_slew_margin 15
+set grt_cap_margin 15
 # bounds: new buffers in percent of the cells, and setup repairs per pass
 set grt_setup_buffer_percent 1
 set grt_hold_buffer_percent 3
