@@ -40,7 +40,7 @@ source flow/scan.tcl
 write_stage scan
 
 # Each pin-gate synchronizer and its test_mode select are moved to the middle of the AND gates that they feed at the
-# pins. Global placement puts all six together at mid-height, 100 to 150 um from their gates, and that wire is on the
+# pins. Global placement puts all six together at mid-height, 100 to 160 um from their gates, and that wire is on the
 # reset's asynchronous path from noc_rst_n to every gated pin.
 set moved 0
 foreach inst [$block getInsts] {
@@ -58,35 +58,63 @@ foreach inst [$block getInsts] {
     error "gate synchronizer $prefix drives [llength $select] cells, not one select"
   }
   set select [lindex $select 0]
-  foreach iterm [$select getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set gate_net [$iterm getNet]
+
+  # The timing-driven passes of global placement may have buffered the select's net, so the gates are found past
+  # any cell with a single input, and those cells move with the select.
+  set cells [list $select [$block findInst $prefix.u_sync.second_stage_n_reg] [$block findInst $prefix.u_sync.first_stage_reg]]
+  set gates {}
+  set frontier [list $select]
+  while {[llength $frontier]} {
+    set next {}
+    foreach driver $frontier {
+      foreach output [$driver getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach iterm [[$output getNet] getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set load [$iterm getInst]
+          set inputs 0
+          foreach term [$load getITerms] {
+            if {[$term isInputSignal]} {
+              incr inputs
+            }
+          }
+          if {$inputs == 1} {
+            lappend cells $load
+            lappend next $load
+          } else {
+            lappend gates $load
+          }
+        }
+      }
     }
+    set frontier $next
   }
   set sum_x 0
   set sum_y 0
-  set gates 0
-  foreach iterm [$gate_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr gates
-    }
+  foreach gate $gates {
+    set box [$gate getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
-  set x [expr {$sum_x / $gates}]
-  set y [expr {$sum_y / $gates}]
-  set cells [list $select [$block findInst $prefix.u_sync.second_stage_n_reg] [$block findInst $prefix.u_sync.first_stage_reg]]
+  if {[llength $gates] != 5} {
+    error "gate synchronizer $prefix reaches [llength $gates] gates, not 5"
+  }
+  set x [expr {$sum_x / 5}]
+  set y [expr {$sum_y / 5}]
   foreach cell $cells {
     $cell setLocation $x $y
     incr moved
   }
   set dbu [$block getDbUnitsPerMicron]
-  puts [format "gate synchronizer %s: %d gates, moved to (%.1f, %.1f) um" $prefix $gates [expr {double($x) / $dbu}] \
-    [expr {double($y) / $dbu}]]
+  puts [format "gate synchronizer %s: %d cells moved to (%.1f, %.1f) um" $prefix [llength $cells] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-if {$moved != 18} {
-  error "moved $moved gate synchronizer cells, not 18"
+if {$moved < 18} {
+  error "moved $moved gate synchronizer cells, fewer than 18"
 }
 
 read_constraints $sdc_func
