@@ -498,8 +498,8 @@ Scan uses 16 chains on noc_clk and one on apb_clk, on the ports scan_en, test_mo
 The RTL declares the ports and ties scan_out low, and the chains are stitched in the flow after global placement.
 Every flop without an asynchronous set or clear is swapped for its SDFH scan twin, which has only an inverted output,
 so each stage of a chain inverts. The synchronizer flops have asynchronous controls and no scan twin, and are left out
-of the chains, so no chain passes through or ends on a synchronizer stage. The 40,140 noc_clk flops give chains of
-2,508 or 2,509 flops, and the apb_clk chain holds 59.
+of the chains, so no chain passes through or ends on a synchronizer stage. The 40,036 noc_clk flops are split evenly,
+which gives four chains of 2,503 flops and twelve of 2,502, and the apb_clk chain holds 59.
 
 Each chain takes a column of the core, down its west half and up its east half, so that both ends lie near the
 scan pins on the north edge. Within a half, the flops of one clock net follow each other, so that neighbours in a

@@ -180,17 +180,12 @@ picture: doc/$(FLOW_DESIGN)_place.png
 final_picture: doc/$(FLOW_DESIGN)_final.png
 layout_picture: doc/$(FLOW_DESIGN)_layout.png
 
-# floorplan and scan targets of the placed design, and the same check seen to fail on a damaged copy
+# floorplan and scan targets of the placed design (its damaged copy is in scripts/checks.mk)
 check-floorplan: $(FLOW_BUILD)/place.odb
 	openroad -no_init -exit scripts/check_floorplan.tcl
 
-check-floorplan-bad: $(FLOW_BUILD)/place.odb
-	openroad -no_init -exit tests/cases/floorplan_damage.tcl > $(FLOW_LOGS)/floorplan_damage.log 2>&1
-	@if FLOORPLAN_DB=$(FLOW_BUILD)/damaged.odb openroad -no_init -exit scripts/check_floorplan.tcl; then \
-	  echo "check_floorplan passed a damaged floorplan"; exit 1; fi
-
 FORCE:
-.PHONY: FORCE synth floorplan pdn global_place place cts global_route route eco finish picture final_picture layout_picture check-floorplan check-floorplan-bad
+.PHONY: FORCE synth floorplan pdn global_place place cts global_route route eco finish picture final_picture layout_picture check-floorplan
 # Hand-off views of the final design: a session for each corner's Liberty model and SPEF, then one for each mode's
 # constraints on the typical SPEF, the func one with the abstract and the netlist.
 FLOW_VIEWS := $(FLOW_BUILD)/views
