@@ -11,24 +11,24 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 
 ## Status
 
-Two revisions are built in one outline. The base revision is the RTL of commit a39952f (RTL freeze). The final
-revision adds a token-bucket bandwidth regulator for each port and direction (doc/spec.rst, "Final revision"), as
-the patch eco/regulator.patch, and is built by the same stage scripts in its own build folder.
+Two revisions are built in one outline. The base revision is the RTL of commit a39952f (RTL freeze) with the reset
+mend of commit 1f8ef12. The final revision adds a token-bucket bandwidth regulator for each port and direction
+(doc/spec.rst, "Final revision"), as the patch eco/regulator.patch, and is built by the same stage scripts in its own
+build folder.
 
-The base's latest layout is run r17 (runs/r17, flow of commit 5c279e8, restarted from r16's tree). Timing is now
-repaired on the global route before the detailed router (setup margin 5 ps, hold 12 ps, derived from r16's global
-route against its routed extraction), the router routed the repaired netlist to no violation in seven passes (164
-minutes, peak 47.8 GB with the swap file of flow/route_memory.sh), and after routing only 156 threshold flavours were
-swapped, with no cell inserted and every wire kept. The flow's timing then meets setup and hold at SS, TT and FF in
-both modes (func: setup +10.1 ps at SS, hold +2.9 ps at FF; shift: +95.6 ps and +6.8 ps). r17's whole sign-off run
-had not ended when these figures were committed: lock, design, bench, size, structure, coverage, equiv, mutants,
-gatesim, crossings, rtl, placement, lvs, power, drc, grid, parasitics, macros and corners pass; slack passes every
-setup and hold item at every corner and mode (its one failing item asks to remove the now stale pending hold row);
-electrical fails on slew at SS (6 pins, worst 351.7 ps against 320 ps); routing, clocks and ir had not ended. So
-the base is not signed off. Rows of the table that name r12 or r13 are older runs' figures.
+The reset mend came after RTL freeze, from two failing tests. The six pin-gate synchronizers (rtl/noc_gate_sync.sv)
+are now cleared straight from noc_rst_n, so every gated valid and ready pin falls with the reset pin before any clock
+edge. From some power-up states up to 8 of the 30 pins used to stay high until the first noc_clk edge. An APB access
+cut by a noc_clk reset now ends with PSLVERR without a noc_clk edge, where it used to wait for noc_clk. Both
+revisions carry the change.
 
-The final revision passes lock, design, bench, coverage and mutants on its RTL, and is placed at 44.0% in the base's
-outline with the base's pins and macros (runs/f01). It has not been routed.
+No layout of the mended RTL is routed yet, so neither revision is signed off. The base is being rebuilt from
+synthesis as run r18 (runs/r18), with a slew and capacitance repair on the global route and the gate synchronizers
+placed beside their pin gates. At this commit r18 is in the detailed router, which started from a global route with no overflow, setup at
++4.7 ps and hold at +11.6 ps in its repair sessions. The layouts of the previous RTL are r17 for the base and f01 for the final
+revision, and rows of the table that name them or older runs are of the previous RTL. r17 routed to no violation and
+met the flow's timing at SS, TT and FF in both modes. Its sign-off run passed every slack item and failed electrical
+on slew at SS (6 pins, worst 351.7 ps against 320 ps), and its routing, clocks and ir checks had not ended.
 
 The outline is frozen at a 243.0 x 267.3 um core (1.1 tall to 1 wide) in a die of 245.7 x 270.0 um, 66,339 um2,
 within the locked goal of 66,340 um2. Later RTL changes to the base need a reason from a report, a review or a
@@ -36,18 +36,19 @@ failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| read beats per kcycle, four ports | at least 1950 | 2034 (1948 to 2043 over seeds 1 to 12, runs/v02) | bench, test=workload |
-| write beats per kcycle, four ports | at least 1950 | 1995 | bench, test=workload |
-| mixed beats per kcycle | at least 3900 | 4001 | bench, test=workload |
+| read beats per kcycle, four ports | at least 1950, round trip under 128 cycles | 1979 (1979 to 2000 over seeds 1 to 12), controller read latency 90 to 111 cycles, longest round trip 127 cycles, mean over 6,000 cycles | bench, test=workload |
+| write beats per kcycle, four ports | at least 1950 | 1999 (1999 on seeds 1 to 12), mean over 6,000 cycles | bench, test=workload |
+| mixed beats per kcycle | at least 3900 | 3991 (3982 to 3991 over seeds 1 to 12), mean over 6,000 cycles | bench, test=workload |
 | request latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
 | response latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
-| coverage, lines and branches | at least 90% | 99.8% and 99.8% (final revision 99.8% and 99.8%) | signoff coverage, runs/v06 and runs/f01 |
-| mutants caught, all and control | 85% and 70% | base 100% and 90% on the default and the second draw (runs/v06); final revision 100% and 90% on the default draw (runs/f01) | signoff mutants |
-| cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 133,226 (final revision 135,401) | synthesis, r12 and f01 |
-| starting utilization | 44% for the base; at most 48% for the final revision | 43.4% (r12); final revision 44.0% | project's cell check on the placed database |
+| coverage, lines and branches | at least 90% | 100% and 100% (final revision 100% and 100%) | signoff coverage, make verify and final-verify at commit 90e9209 |
+| mutants caught, all and control | 85% and 70% | base 100% and 90% on the default draw at commit 90e9209 (second draw 100% and 90% on the previous RTL, runs/v06); final revision 100% and 90% on the default draw at commit 90e9209 | signoff mutants |
+| cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 133,192 (final revision 135,272) | synthesis, r18 and CI's synthesis of the final revision at commit 90e9209 |
+| starting utilization | 44% for the base; at most 48% for the final revision | 43.5% (r18); final revision 44.0% on the previous RTL (f01) | project's cell check on the placed database |
 | final utilization | at most 48% | 47.3% | sign-off, r12 (r13 adds no cell) |
 | die area | at most 66,340 um2 | 66,339 um2 | sign-off, r12 |
-| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -4.0 ps (r12); final revision -7.9 ps | placement |
+| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -4.2 ps on 3 endpoints (r18); final revision -7.9 ps on the previous RTL (f01) | placement |
+| reset's fall at the 30 gated pins and apb_pready | within one period of the pin's clock (943 ps, 10 ns) | 748.2 ps at SS at m1_rready (r18 placement, func; 555.0 ps at TT, 439.9 ps at FF); 275.2 ps over 943 ps less the output delay | make check-reset-paths, r18 |
 | setup at SS, routed | 0 | met in r17's sign-off run (slack check, every corner and mode); flow timing +10.1 ps after 156 flavour swaps (r17); earlier: +10.3 ps after r16's 1,481 flavour swaps, with the slow corner alone (r15 +11.4 ps, r13 +11.2 ps); -3.1 ps on 3 endpoints in r12's sign-off run, from m0_rvalid into egress 0's clock gate enables | flow/eco_setup.tcl and eco_slack.tcl, r16; r12 sign-off run |
 | hold at SS, TT and FF, routed | 0 | met in r17's sign-off run (slack check); flow timing at FF +2.9 ps in func and +6.8 ps in shift (r17); earlier: -16.9 ps at FF in func on 89 endpoints and +5.1 ps in shift (r16; r15 -7.9 and +1.9 ps); r13: -8.4 ps at FF in func on 31 endpoints, met at SS (+17.8 ps) and TT (+4.3 ps), and in shift at SS and FF (+27.9 and +4.3 ps) | flow/eco_slack.tcl and eco_report.tcl, r16; flow/eco_report.tcl, r13 |
 | recovery and removal | 0 | met | r12 sign-off run (func); r11 whole run (shift) |
@@ -64,49 +65,61 @@ failing test.
 | regulator: demoted, aged and restored grants at the pins | 16, 8 and 8 | 16, 8 and 8 | final revision's bench, runs/f01 |
 | regulator: sub-requests over a window | within one of the specification's count | within one at every setting (48 windows) | final revision's bench with the bucket probes, RTL only (runs/f01) |
 
-Closed on the base: the function, the bench goals on the sign-off seed, coverage and mutants, the early sign-off
-checks, the floorplan targets, the setup bar at placement, utilization and the SLVT share, and, in r12's sign-off
-run, routing, DRC, LVS, the final netlist against the RTL, slew and capacitance, the clock tree and IR drop. In r12's
-run lock, design, bench, size, structure, coverage, equiv, crossings, gatesim, mutants, placement, grid, macros,
-parasitics, corners, clocks, ir, routing, drc, lvs, rtl and electrical found nothing failing outside the rows then
-pending. Setup at SS is met in r13's own timing.
+Closed on the mended RTL: the function, the bench goals on seeds 1 to 12, coverage and mutants, the early sign-off
+checks (the final revision's on its netlist), the floorplan and scan targets, the setup bar at placement,
+utilization, and the reset's fall at the gated pins within one period on r18's placement. Closed on the previous RTL
+only, and to be shown again on r18: in r12's sign-off run routing, DRC, LVS, the final netlist against the RTL, slew
+and capacitance, the clock tree and IR drop, and in r17's setup and hold at every corner and mode.
 
 Open, each with its row in `signoff/pending` where the sign-off command judges it:
 
-- Slew at SS (r17's sign-off run, electrical): 6 pins over 320 ps, worst 351.7 ps. The global route stage repairs
-  timing but not slew; a repair_design pass there is the next fix. Hold at FF, open since r11, is met in r17's
-  sign-off slack check, and its pending row is replaced by this one.
-- r17's sign-off run had not ended (routing, clocks, ir) at this commit, and the project's clock check fails at TT
-  on the tree's placement estimate (clock pin slew 71.6 ps against 60 ps; r12's routed tree read 59.5 ps).
-- Repeatable rebuilds: synthesis gave a different netlist in every run, differing only in the numbering of its
-  mapped nets; flow/canonical_nets.py (commit 3bddc7a) fixes the numbering, and floorplan, power grid, tree and
-  global route stage then repeat exactly. Whether global placement repeats on the fixed netlist is not yet shown,
-  and r17's database came from r16's netlist, before that fix.
+- The mended RTL has no routed layout and no sign-off run in either revision. r18 is under way for the base
+  (runs/r18). The final revision is to be placed and routed after it, since the router's memory allows one route
+  at a time.
+- Slew at SS (r17's sign-off run, electrical): 6 pins over 320 ps, worst 351.7 ps. The global route stage now runs
+  repair_design with a 15% margin before its setup repair and after its hold repair (flow/global_route.tcl), and
+  r18's routed layout is the first to show whether that holds.
+- The reset's fall at the gated pins meets one period of the pin's clock, the bound that the SDC gives with its
+  reason, but not the stricter reading of that period less the pin's output delay (563 ps for s pins, 473 ps for m
+  pins): on r18's placement it misses that by 275.2 ps at SS at m1_rready. The reset pin sits in the middle of the
+  north edge, and the path crosses to the gates on the east and west edges.
+- The project's clock check failed at TT on r17's tree estimate (clock pin slew 71.6 ps against 60 ps; r12's routed
+  tree read 59.5 ps). It fails on r18's tree estimate too, with 68.5 ps at
+  g_egress[1].u_egress.g_header_lane[1].header_input.out_data[52]_reg/CLK, and the routed tree is to decide it.
+- Repeatable rebuilds: flow/canonical_nets.py (commit 3bddc7a) fixes the numbering of synthesis's mapped nets, and
+  floorplan, power grid, tree and global route stage then repeat exactly. Whether global placement repeats on a
+  fixed netlist is not yet shown.
 - The tree builder's level balancing (-balance_levels) is obsolete in this OpenROAD and builds the same tree; no
   other balancing was tried (runs/r17).
 - The wall time of `make signoff` from a clean checkout was not measured; it is expected to exceed the 5-hour aim,
-  mostly in detailed routing (164 minutes).
-- r13's timing sessions read the SDC before the parasitics, so their port budgets referred to a clock pin chosen
-  without wires; its figures in the table were not read again. r15 found the same order giving -7.8 ps where the
-  session with parasitics first gives +11.4 ps (runs/r15).
+  mostly in detailed routing (164 minutes in r17).
 - scan_en and test_mode have no buffer trees of their own. On r12 placement repair put scan_en's 41,086 loads behind
   767 buffers and inverters, at most 41 deep. In shift mode with scan_en free, its worst setup slack is 1,357 ps at
   SS and its worst hold slack 15.7 ps at FF (runs/r13). A tree of its own changes placement and every later stage.
-- The final revision is placed but not routed, and so has no sign-off run, views or layout checks (runs/f01).
 - The route stage needs about 48 GB. `flow/route_memory.sh` adds a swap file under /var/cache before routing where
   memory and swap fall short of 60 GB. The router's peak did not move with its thread count (41.7 to 47.8 GB on 8 to
-  14 threads in r07 to r12; 47.8 GB on 12 threads in r15 and r16), and this OpenROAD gives no command to set its batch
+  14 threads in r07 to r12; 47.8 GB on 12 threads in r15 to r17), and this OpenROAD gives no command to set its batch
   size; the worker size was not tried.
-- The synthesized design has 133,226 cells, 2.7 times the planned 50,000 (runs/r01 has the count by unit). It is
+- The synthesized design has 133,192 cells, 2.7 times the planned 50,000 (runs/r01 has the count by unit). It is
   within the sign-off bar of 1.5 times the locked 100,000.
-- On the default draw two base mutants survive, each with its reason in runs/v01, and runs/v04 traces them again.
-  Each changes a value only under stimulus that the interface rules exclude (a fifth R beat for one ID, PWDATA that
-  changes within an APB access), so neither has a test. The second draw's survivors are given in runs/v03.
-- The read figure depends on the bench's random seed, and seed 12 gives 1948, below the goal of 1950 (runs/v02).
-  Only the default seed is a sign-off run. runs/v07 traces it to the bench's 1,000-cycle window: the east channels
-  carry 1,983 to 1,996 beats in it on every seed, and the beats held inside the slice rise or fall by up to 52
-  across it. Over 6,000 cycles every seed reads 1,985 or more. No RTL change is indicated; the bench's window and
-  the specification's wording of it (window length, controller latency) are not yet changed.
+- On the default draw two base mutants survive, each with its reason in runs/v01, and runs/v04 traces them again:
+  rtl/noc_reorder.sv line 452 (a slot's written bit) and rtl/noc_apb_bridge.sv line 128 (the launch condition of
+  the held write data). Each changes a value only under stimulus that the interface rules exclude (a fifth R beat
+  for one ID, PWDATA that changes within an APB access), so neither has a test. The second draw's survivors are given
+  in runs/v03, on the previous RTL.
+- The bench switches its assertions off from the start of power-on until four apb_clk cycles after both resets
+  fall, because from a random power-up state a unit can leave reset at the first noc_clk edge. The power-up check of
+  the gated pins runs in that time, and every other check after it.
+- The read goal's round trip is the one that the controllers present (FIGURE read_round_trip_cycles, 127 cycles at
+  most). With every read slot busy, a slot is held 192 cycles on average and up to 570 cycles in the run, because it
+  also waits at the R outputs and behind the earlier slots of its ID.
+- The release check (after each noc_clk edge up to the fourth) and the check after a fall under traffic pass on the
+  previous RTL too, so only the power-up check and the cut APB accesses tell the two RTLs apart.
+- scripts/check_floorplan.tcl knows cells by master name (BUF, HB and INV on the scan path, ICG on the clock path,
+  DFFASRHQN and the stage's instance name for the synchronizers), takes each clock's even share of chain length from
+  the database, and does not check chain order or polarity. scripts/check_reset_paths.tcl takes its database as a
+  variable, not as a make prerequisite, and its failure on a missed bound was seen only on a copy with the limit
+  halved, outside make.
 
 ## Building and testing
 
@@ -114,27 +127,26 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutation checks on the RTL, and beside them
-synthesizes and places the block in `build/ci/noc_slice`. It then runs the sign-off command's early checks on the
-placed database and holds the placement to the floorplan targets with `scripts/check_floorplan.tcl`, which is also
-seen to fail on a damaged copy (`tests/cases/floorplan_damage.tcl`).
+It runs the sign-off command's lock, design, bench, coverage and mutation checks on the RTL of both revisions (the
+final revision's after `make final-source` has applied eco/regulator.patch to copies of `rtl/` and `tb/`), with 7
+jobs each, beside the synthesis of both. It then places the base in `build/ci/noc_slice` and runs on the placed
+database the sign-off command's early checks, the floorplan and scan check `scripts/check_floorplan.tcl` and the
+reset path check `scripts/check_reset_paths.tcl` at SS in both modes, each of the two also seen to fail on its
+damaged copy (`tests/cases/floorplan_damage.tcl` with 11 faults, `tests/cases/reset_paths_damage.tcl`). Beside the
+placement it runs the sign-off command's early checks on the final revision's synthesized netlist, which judges no
+taps. A landing on which the patch no longer applies, or a regulator test fails, fails CI.
 
 CI's placement differs from the flow's in global placement alone. `flow/global_place_ci.tcl` leaves out the
 timing-driven passes and runs on 15 threads, while the flow's `flow/global_place.tcl` keeps them on 8 threads.
-Scan insertion, repair and the port buffers come from `flow/place.tcl` in both. The timing-driven passes run
-mostly on one thread, and on 4 threads they took global placement from 58 s to 1,114 s. Neither the early checks
-nor the floorplan check judges slack, and both gave the same verdict on CI's placement as on r12's. CI's placement
-leaves more work to placement repair, so its timing and utilization are not the flow's. From one synthesis of this
-revision on 4 threads, CI's placement came to -6.9 ps WNS at SS and 44.3%, and the flow's to -3.1 ps and 43.4%. It
-is written to a build folder of its own for that reason, so that `make cts` and the stages after it, which read
-`build/noc_slice`, cannot start from it.
+Scan insertion, the gate synchronizers' move, repair and the port buffers come from `flow/place.tcl` in both.
+Neither the early checks nor the floorplan check judges slack. CI's placement leaves more work to placement repair,
+so its timing and utilization are not the flow's (44.3% on this RTL, against r18's 43.5%). It is written to a build
+folder of its own for that reason, so that `make cts` and the stages after it, which read `build/noc_slice`, cannot
+start from it.
 
-The RTL checks run with 14 jobs beside synthesis, which takes one thread. `make ci` through `.ci/run` on a clean
-clone of commit 3bddc7a with an empty HOME passed in 1,015 s (17 minutes) beside r17's sign-off run; commit 15a12fa with an empty HOME passed in 1,273 s (21 minutes), beside r16's synthesis and global
-placement on 8 threads; commit 5886947 passed in 1,200 s beside the ECO's router on 12 threads;
-an earlier revision passed in 940 s (16 minutes) on 15 threads, with other builds sharing the machine. The RTL checks took 301 s
-beside synthesis, the floorplan and the power grid (398 s), and then global placement took 146 s, placement 190 s
-and the early checks 205 s.
+`make ci` through `.ci/run` on a clean clone of commit 90e9209 with an empty HOME passed in 1,607 s (27 minutes),
+beside r18's tree and global route stages on 8 threads. The machine's memory in use peaked at 19 GB, those stages
+included.
 
 Other targets:
 
@@ -145,6 +157,7 @@ Other targets:
 | `make final-TARGET` | any target above for the final revision (final-place, final-finish, final-views, ...), in `build/noc_slice_final`, after `make final-source` applies `eco/regulator.patch` to copies of `rtl/` and `tb/`; `make final-bench` and `final-verify` run its RTL checks, and `make signoff-final` its whole sign-off |
 | `make check-revisions` | the two revisions' macros (name, master, location, orientation) and pin shapes, outline and core, compared on the final databases (floorplans with `REVISION_DB_BASE` and `REVISION_DB_FINAL`); `check-revisions-bad` shows it failing on a moved SRAM |
 | `make signoff` | everything from a clean checkout to GDS, the project's own checks below with their bad inputs, and the full sign-off run |
+| `make check-reset-paths` | the reset pins' fall through the gate synchronizers to the 30 gated pins and through u_apb_reset to apb_pready, in func and shift at SS, TT and FF (`CHECK_CORNERS`), on `RESET_DB` (the placed database by default) with `RESET_SPEF` if given; `check-reset-paths-bad` shows it failing on a copy whose row 0 gate flops are never cleared, and `make signoff` runs both on the routed database |
 | `make check-clock`, `check-cells` | the project's clock tree check (slew, port registers against the mean arrival, at SS, TT and FF) and cell check (utilization, SLVT share); each `-bad` target shows it failing on a damaged copy |
 | `make clock-groups` | clock arrivals and skew of the final design by group (port registers, SRAM clock pins, other registers, for each clock), each SRAM against the registers it exchanges data with, and the worst setup and hold slack into and out of each SRAM, at SS, TT and FF; `GROUPS_SPEF_DIR` names a folder of sign-off SPEF files (SS.spef, TT.spef, FF.spef), else the final database is extracted; `clock-groups-bad` shows it failing on a copy with an unclocked SRAM |
 | `make scan-sim`, `reset-sim` | the scan flush of all 17 chains of the final netlist (Verilator) and the four-state reset test (Icarus); each `-bad` target shows it failing on a broken netlist |
@@ -176,4 +189,4 @@ them the stage stops with the reason.
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the run table and a record of each run that decided something |
-| `scripts/`, `tests/cases/` | the project's own floorplan, clock and cell checks, and the bad inputs of every check |
+| `scripts/`, `tests/cases/` | the project's own floorplan and scan, reset path, clock and cell checks, and the bad inputs of every check |
