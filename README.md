@@ -24,9 +24,10 @@ revisions carry the change.
 
 No layout of the mended RTL is routed yet, so neither revision is signed off. The base is being rebuilt from
 synthesis as run r18 (runs/r18), with a slew and capacitance repair on the global route and the gate synchronizers
-placed beside their pin gates. At this commit r18 is in the detailed router, which started from a global route with no overflow, setup at
-+4.7 ps and hold at +11.6 ps in its repair sessions. The layouts of the previous RTL are r17 for the base and f01 for the final
-revision, and rows of the table that name them or older runs are of the previous RTL. r17 routed to no violation and
+placed beside their pin gates. At this commit r18 is in the detailed router, which started from a global route with
+no overflow, setup at +4.7 ps and hold at +11.6 ps in its repair sessions. The layouts of the previous RTL are r17
+for the base and f01 for the final revision, and rows of the table that name them or older runs are of the previous
+RTL. r17 routed to no violation and
 met the flow's timing at SS, TT and FF in both modes. Its sign-off run passed every slack item and failed electrical
 on slew at SS (6 pins, worst 351.7 ps against 320 ps), and its routing, clocks and ir checks had not ended.
 
@@ -37,7 +38,7 @@ failing test.
 | target | limit | measured | source |
 |---|---|---|---|
 | read beats per kcycle, four ports | at least 1950, round trip under 128 cycles | 1979 (1979 to 2000 over seeds 1 to 12), controller read latency 90 to 111 cycles, longest round trip 127 cycles, mean over 6,000 cycles | bench, test=workload |
-| write beats per kcycle, four ports | at least 1950 | 1999 (1999 on seeds 1 to 12), mean over 6,000 cycles | bench, test=workload |
+| write beats per kcycle, four ports | at least 1950 | 1999 on every seed from 1 to 12, mean over 6,000 cycles | bench, test=workload |
 | mixed beats per kcycle | at least 3900 | 3991 (3982 to 3991 over seeds 1 to 12), mean over 6,000 cycles | bench, test=workload |
 | request latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
 | response latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
@@ -62,8 +63,8 @@ failing test.
 | DRC and LVS | clean | clean | r12 sign-off run |
 | final netlist against the RTL | equal | equal, with 80 of 123,672 compare points on random cycles | r12 sign-off run |
 | scan flush and four-state reset test | pass | all 17 chains flushed; no control output unknown after reset | make scan-sim, reset-sim on r12's final netlist |
-| regulator: demoted, aged and restored grants at the pins | 16, 8 and 8 | 16, 8 and 8 | final revision's bench, runs/f01 |
-| regulator: sub-requests over a window | within one of the specification's count | within one at every setting (48 windows) | final revision's bench with the bucket probes, RTL only (runs/f01) |
+| regulator: demoted, aged and restored grants at the pins | 16, 8 and 8 | 16, 8 and 8 | final revision's bench at commit 90e9209 (make final-verify) |
+| regulator: sub-requests over a window | within one of the specification's count | within one at every setting (48 windows) | final revision's bench with the bucket probes, RTL only (runs/f01; passes in make final-verify at commit 90e9209) |
 
 Closed on the mended RTL: the function, the bench goals on seeds 1 to 12, coverage and mutants, the early sign-off
 checks (the final revision's on its netlist), the floorplan and scan targets, the setup bar at placement,
