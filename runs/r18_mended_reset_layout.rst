@@ -103,6 +103,16 @@ shift  FF      +544.1 ps                            +11.6 ps
 r17 read -16.1 ps on 36 endpoints in the same session and came out of routing at -12.2 ps on 4 endpoints, which
 the flavour swaps after routing closed. The detailed router started at 06:32 UTC on 12 threads.
 
+Final revision placement (f02)
+------------------------------
+
+The final revision of the mended RTL was placed by the same stage scripts in build/noc_slice_final, beside the
+base's router, from the synthesis that CI's flow made of it (135,272 cells; the stamps matched). Global placement
+took 1,456 s and placement 165 s. Placement: 43.9%, setup WNS -7.5 ps at SS on 12 endpoints, hold +28.1 ps, no slew
+or capacitance failure. make final-check-floorplan passes (40,444 noc_clk scan flops in chains of 2,527 and 2,528,
+59 on apb_clk). make final-check-reset-paths at SS: func 793.0 ps at s3_rvalid (slack 150.0 ps; -253.7 ps at
+m0_awvalid against the period less its output delay), shift 762.2 ps at m0_awvalid (slack 207.8 ps).
+
 Not done in this run
 --------------------
 
@@ -110,5 +120,4 @@ Not done in this run
   (check-reset-paths with the extraction, check-clock, check-cells, scan-sim, reset-sim) had not ended at this
   record.
 - No sign-off run of the mended RTL.
-- The final revision of the mended RTL was synthesized (135,272 cells) and its early sign-off checks passed on the
-  netlist in CI, but it was not placed by the flow.
+- The final revision of the mended RTL is placed (f02) and not routed.

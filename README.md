@@ -45,11 +45,11 @@ failing test.
 | coverage, lines and branches | at least 90% | 100% and 100% (final revision 100% and 100%) | signoff coverage, make verify and final-verify at commit 90e9209 |
 | mutants caught, all and control | 85% and 70% | base 100% and 90% on the default draw at commit 90e9209 (second draw 100% and 90% on the previous RTL, runs/v06); final revision 100% and 90% on the default draw at commit 90e9209 | signoff mutants |
 | cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 133,192 (final revision 135,272) | synthesis, r18 and CI's synthesis of the final revision at commit 90e9209 |
-| starting utilization | 44% for the base; at most 48% for the final revision | 43.5% (r18); final revision 44.0% on the previous RTL (f01) | project's cell check on the placed database |
+| starting utilization | 44% for the base; at most 48% for the final revision | 43.5% (r18); final revision 43.9% (f02) | project's cell check on the placed database |
 | final utilization | at most 48% | 47.3% | sign-off, r12 (r13 adds no cell) |
 | die area | at most 66,340 um2 | 66,339 um2 | sign-off, r12 |
-| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -4.2 ps on 3 endpoints (r18); final revision -7.9 ps on the previous RTL (f01) | placement |
-| reset's fall at the 30 gated pins and apb_pready | within one period of the pin's clock (943 ps, 10 ns) | 748.2 ps at SS at m1_rready (r18 placement, func; 555.0 ps at TT, 439.9 ps at FF); 275.2 ps over 943 ps less the output delay | make check-reset-paths, r18 |
+| setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -4.2 ps on 3 endpoints (r18); final revision -7.5 ps on 12 endpoints (f02) | placement |
+| reset's fall at the 30 gated pins and apb_pready | within one period of the pin's clock (943 ps, 10 ns) | 748.2 ps at SS at m1_rready (r18 placement, func; 555.0 ps at TT, 439.9 ps at FF); 275.2 ps over 943 ps less the output delay; final revision 793.0 ps at SS at s3_rvalid (f02) | make check-reset-paths, r18 |
 | setup at SS, routed | 0 | met in r17's sign-off run (slack check, every corner and mode); flow timing +10.1 ps after 156 flavour swaps (r17); earlier: +10.3 ps after r16's 1,481 flavour swaps, with the slow corner alone (r15 +11.4 ps, r13 +11.2 ps); -3.1 ps on 3 endpoints in r12's sign-off run, from m0_rvalid into egress 0's clock gate enables | flow/eco_setup.tcl and eco_slack.tcl, r16; r12 sign-off run |
 | hold at SS, TT and FF, routed | 0 | met in r17's sign-off run (slack check); flow timing at FF +2.9 ps in func and +6.8 ps in shift (r17); earlier: -16.9 ps at FF in func on 89 endpoints and +5.1 ps in shift (r16; r15 -7.9 and +1.9 ps); r13: -8.4 ps at FF in func on 31 endpoints, met at SS (+17.8 ps) and TT (+4.3 ps), and in shift at SS and FF (+27.9 and +4.3 ps) | flow/eco_slack.tcl and eco_report.tcl, r16; flow/eco_report.tcl, r13 |
 | recovery and removal | 0 | met | r12 sign-off run (func); r11 whole run (shift) |
@@ -75,8 +75,8 @@ and capacitance, the clock tree and IR drop, and in r17's setup and hold at ever
 Open, each with its row in `signoff/pending` where the sign-off command judges it:
 
 - The mended RTL has no routed layout and no sign-off run in either revision. r18 is under way for the base
-  (runs/r18). The final revision is to be placed and routed after it, since the router's memory allows one route
-  at a time.
+  (runs/r18). The final revision is placed (f02, in runs/r18) and is to be routed after the base, since the
+  router's memory allows one route at a time.
 - Slew at SS (r17's sign-off run, electrical): 6 pins over 320 ps, worst 351.7 ps. The global route stage now runs
   repair_design with a 15% margin before its setup repair and after its hold repair (flow/global_route.tcl), and
   r18's routed layout is the first to show whether that holds.
