@@ -37,4 +37,4 @@ r15,bb92a3b,route,243.0x267.3,43.4,,11.4,,-7.9,,0,,second rebuild from committed
 r16,15a12fa,route,243.0x267.3,43.4,133226,10.3,,-16.9,0,0,,third rebuild from committed files; placement -4.6 ps; router 0 violations after five passes (171 min; peak 47.8 GB); setup after 1481 flavour swaps (slow corner alone); hold at FF on 89 endpoints before the hold ECO; see r16
 r17,5c279e8,eco,243.0x267.3,43.4,133226,10.1,,2.9,0,0,,repair on the global route (setup 5 ps, hold 12 ps; 1118 cells) from r16's tree; router 0 violations after seven passes (164 min; peak 47.8 GB); 156 flavour swaps after routing, no cell inserted; flow timing meets setup and hold at SS, TT and FF in both modes; sign-off run not ended at the record; see r17
 r18,ee53214,global route,243.0x267.3,43.5,133192,-15.2,,11.6,0,,,mended reset RTL (1f8ef12) rebuilt from synthesis on a new machine; placement -4.2 ps; gate synchronizers beside their pin gates; global route slew repair 12 buffers on 6 nets; repair 750 cells; func SS report session -15.2 ps on 64 endpoints; see r18
-f02,40ec298,place,243.0x267.3,43.9,135272,-7.5,,28.1,,,,final revision on the mended reset RTL (1f8ef12); 12 setup failures at SS; reset fall at the gated pins 793.0 ps at SS; placed beside r18's router; see r18
+f02,ee53214,place,243.0x267.3,43.9,135272,-7.5,,28.1,,,,final revision on the mended reset RTL (1f8ef12); 12 setup failures at SS; reset fall at the gated pins 793.0 ps at SS; placed beside r18's router; see r18
