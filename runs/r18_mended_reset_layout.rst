@@ -65,6 +65,8 @@ global placement    1,483
 placement           218       43.5%, setup WNS -4.2 ps at SS (3 endpoints), hold +29.2 ps, no slew or cap failure
 tree                1,077     8,907 buffers; setup -11.3 ps at SS (3 endpoints), hold -5.3 ps at FF (2 endpoints)
 global route        1,318     0 overflow; 750 cells of repair; setup +4.7 ps at SS, hold +11.6 ps at FF in its sessions
+route               9,094     0 violations after five passes
+swaps, finish       287       256 flavour swaps; setup +10.3 ps at SS, hold +3.5 ps at FF
 ==================  ========  ==================================================================================
 
 The tree's figures are on the placement estimate (flow/cts_report.tcl). make check-clock at TT on the tree fails on
@@ -103,6 +105,34 @@ shift  FF      +544.1 ps                            +11.6 ps
 r17 read -16.1 ps on 36 endpoints in the same session and came out of routing at -12.2 ps on 4 endpoints, which
 the flavour swaps after routing closed. The detailed router started at 06:32 UTC on 12 threads.
 
+Routing, swaps and finish
+-------------------------
+
+The router reached no violation in five passes (61,298, 8,846, 166, 1, 0) in 9,094 s, peak 47.8 GB, beside CI and
+the final revision's placement. On the routed extraction setup read -12.7 ps at SS on 12 endpoints; one round of
+flavour swaps (256 cells, no cell moved or resized) took it to +10.3 ps. The ECO's report sessions (flow
+extraction, parasitics before the SDC):
+
+=====  ======  ==============  ==============
+mode   corner  setup           hold
+=====  ======  ==============  ==============
+func   SS      +10.3 ps        +24.6 ps
+func   TT      +150.7 ps       +15.7 ps
+func   FF      +227.0 ps       +3.5 ps
+shift  SS      +213.5 ps       +32.7 ps
+shift  FF      +558.0 ps       +5.9 ps
+=====  ======  ==============  ==============
+
+Slew at SS on the routed extraction, read in a session of its own (report_check_types -max_slew on eco.odb and
+eco.spef, not the sign-off command): 6 pins over 320 ps in each mode, worst place9838/A at 360.4 ps, then
+g_egress[1].u_egress.sram_write_strb[2]_reg/QN and the SI pin it drives at 356.8 ps, and a net in row 2's switch
+(cross_out_hdr_flit[30]_reg/QN) at 327.2 to 331.2 ps. No capacitance violation. The global route's slew repair
+did not hold on these nets, so the slew failure of r17 is still open, on different nets.
+
+make signoff-reset-paths on final.odb with its extraction: func SS 780.8 ps at s2_awready (slack 162.2 ps; -285.7
+ps at m1_rready against the period less its output delay), TT 547.9 ps, FF 415.8 ps; shift SS 756.5 ps at
+s0_awready (slack 213.5 ps). Every one of the 31 pins has its path at every corner and mode.
+
 Final revision placement (f02)
 ------------------------------
 
@@ -116,8 +146,7 @@ m0_awvalid against the period less its output delay), shift 762.2 ps at m0_awval
 Not done in this run
 --------------------
 
-- Detailed routing, the flavour swaps after it, finish, and the project's checks on the routed database
-  (check-reset-paths with the extraction, check-clock, check-cells, scan-sim, reset-sim) had not ended at this
-  record.
+- The project's other checks on the routed database (check-clock, check-cells, scan-sim, reset-sim, clock-groups)
+  and the hand-off views were not run.
 - No sign-off run of the mended RTL.
 - The final revision of the mended RTL is placed (f02) and not routed.

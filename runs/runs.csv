@@ -38,3 +38,4 @@ r16,15a12fa,route,243.0x267.3,43.4,133226,10.3,,-16.9,0,0,,third rebuild from co
 r17,5c279e8,eco,243.0x267.3,43.4,133226,10.1,,2.9,0,0,,repair on the global route (setup 5 ps, hold 12 ps; 1118 cells) from r16's tree; router 0 violations after seven passes (164 min; peak 47.8 GB); 156 flavour swaps after routing, no cell inserted; flow timing meets setup and hold at SS, TT and FF in both modes; sign-off run not ended at the record; see r17
 r18,ee53214,global route,243.0x267.3,43.5,133192,-15.2,,11.6,0,,,mended reset RTL (1f8ef12) rebuilt from synthesis on a new machine; placement -4.2 ps; gate synchronizers beside their pin gates; global route slew repair 12 buffers on 6 nets; repair 750 cells; func SS report session -15.2 ps on 64 endpoints; see r18
 f02,ee53214,place,243.0x267.3,43.9,135272,-7.5,,28.1,,,,final revision on the mended reset RTL (1f8ef12); 12 setup failures at SS; reset fall at the gated pins 793.0 ps at SS; placed beside r18's router; see r18
+r18b,ee53214,eco,243.0x267.3,43.5,133192,10.3,,3.5,0,0,,r18 routed: 0 violations after five passes (152 min; peak 47.8 GB); routed -12.7 ps at SS on 12 endpoints; 256 flavour swaps; flow timing met at SS TT FF in both modes; slew at SS 6 pins over 320 ps (worst 360.4 ps) on the flow extraction; reset fall 780.8 ps at SS; no sign-off run; see r18

@@ -7,7 +7,7 @@ switches. Read data and write responses come back on point-to-point lanes and ar
 each port's reorder unit. Each channel's egress arbitrates its queue by three QoS classes with aging and read and
 write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder unit and three per egress.
 
-![noc_slice layout, r17: macros grey, cells by unit (ports blue, reorder green, switch orange, egress magenta, hold buffers red), routing left out](doc/noc_slice_layout.png)
+![noc_slice layout, r18: macros grey, cells by unit (ports blue, reorder green, switch orange, egress magenta, hold buffers red), routing left out](doc/noc_slice_layout.png)
 
 ## Status
 
@@ -22,10 +22,11 @@ edge. From some power-up states up to 8 of the 30 pins used to stay high until t
 cut by a noc_clk reset now ends with PSLVERR without a noc_clk edge, where it used to wait for noc_clk. Both
 revisions carry the change.
 
-No layout of the mended RTL is routed yet, so neither revision is signed off. The base is being rebuilt from
-synthesis as run r18 (runs/r18), with a slew and capacitance repair on the global route and the gate synchronizers
-placed beside their pin gates. At this commit r18 is in the detailed router, which started from a global route with
-no overflow, setup at +4.7 ps and hold at +11.6 ps in its repair sessions. The layouts of the previous RTL are r17
+Neither revision of the mended RTL is signed off. The base was rebuilt from synthesis as run r18 (runs/r18), with a
+slew and capacitance repair on the global route and the gate synchronizers placed beside their pin gates. r18 routed
+to no violation in five passes (152 minutes), and after 256 flavour swaps the flow's timing meets setup and hold at
+SS, TT and FF in both modes (func: setup +10.3 ps at SS, hold +3.5 ps at FF). Slew at SS on the flow's extraction
+still fails on 6 pins (worst 360.4 ps against 320 ps). r18 has had no sign-off run. The layouts of the previous RTL are r17
 for the base and f01 for the final revision, and rows of the table that name them or older runs are of the previous
 RTL. r17 routed to no violation and
 met the flow's timing at SS, TT and FF in both modes. Its sign-off run passed every slack item and failed electrical
@@ -49,7 +50,7 @@ failing test.
 | final utilization | at most 48% | 47.3% | sign-off, r12 (r13 adds no cell) |
 | die area | at most 66,340 um2 | 66,339 um2 | sign-off, r12 |
 | setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -4.2 ps on 3 endpoints (r18); final revision -7.5 ps on 12 endpoints (f02) | placement |
-| reset's fall at the 30 gated pins and apb_pready | within one period of the pin's clock (943 ps, 10 ns) | 748.2 ps at SS at m1_rready (r18 placement, func; 555.0 ps at TT, 439.9 ps at FF); 275.2 ps over 943 ps less the output delay; final revision 793.0 ps at SS at s3_rvalid (f02) | make check-reset-paths, r18 |
+| reset's fall at the 30 gated pins and apb_pready | within one period of the pin's clock (943 ps, 10 ns) | 780.8 ps at SS at s2_awready (r18 routed, func, flow extraction; 547.9 ps at TT, 415.8 ps at FF); 285.7 ps over 943 ps less the output delay at m1_rready; final revision 793.0 ps at SS at s3_rvalid (f02) | make check-reset-paths, r18 |
 | setup at SS, routed | 0 | met in r17's sign-off run (slack check, every corner and mode); flow timing +10.1 ps after 156 flavour swaps (r17); earlier: +10.3 ps after r16's 1,481 flavour swaps, with the slow corner alone (r15 +11.4 ps, r13 +11.2 ps); -3.1 ps on 3 endpoints in r12's sign-off run, from m0_rvalid into egress 0's clock gate enables | flow/eco_setup.tcl and eco_slack.tcl, r16; r12 sign-off run |
 | hold at SS, TT and FF, routed | 0 | met in r17's sign-off run (slack check); flow timing at FF +2.9 ps in func and +6.8 ps in shift (r17); earlier: -16.9 ps at FF in func on 89 endpoints and +5.1 ps in shift (r16; r15 -7.9 and +1.9 ps); r13: -8.4 ps at FF in func on 31 endpoints, met at SS (+17.8 ps) and TT (+4.3 ps), and in shift at SS and FF (+27.9 and +4.3 ps) | flow/eco_slack.tcl and eco_report.tcl, r16; flow/eco_report.tcl, r13 |
 | recovery and removal | 0 | met | r12 sign-off run (func); r11 whole run (shift) |
@@ -59,7 +60,7 @@ failing test.
 | SRAM clock pins against their partner registers | balanced, or early where the timing needs it | 24 to 109 ps early at SS; balancing them opens hold misses into 10 of the 14 SRAMs at FF (to -32 ps) | make clock-groups, runs/r12_clock_groups |
 | SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | project's cell check, r12 |
 | static IR drop per rail | at most 3% | 2.15% at 141 mW | r12 sign-off run |
-| router violations | 0 | 0 after seven passes (r17, 164 min; r16 0 after five) | route stage, r17 |
+| router violations | 0 | 0 after five passes (r18, 152 min; r17 0 after seven) | route stage, r18 |
 | DRC and LVS | clean | clean | r12 sign-off run |
 | final netlist against the RTL | equal | equal, with 80 of 123,672 compare points on random cycles | r12 sign-off run |
 | scan flush and four-state reset test | pass | all 17 chains flushed; no control output unknown after reset | make scan-sim, reset-sim on r12's final netlist |
@@ -74,15 +75,16 @@ and capacitance, the clock tree and IR drop, and in r17's setup and hold at ever
 
 Open, each with its row in `signoff/pending` where the sign-off command judges it:
 
-- The mended RTL has no routed layout and no sign-off run in either revision. r18 is under way for the base
-  (runs/r18). The final revision is placed (f02, in runs/r18) and is to be routed after the base, since the
+- The mended RTL has no sign-off run in either revision. r18, the base's routed layout, is finished
+  (build/noc_slice/final.odb) and its sign-off run is the next step (runs/r18). The final revision is placed (f02, in runs/r18) and is to be routed after the base, since the
   router's memory allows one route at a time.
 - Slew at SS (r17's sign-off run, electrical): 6 pins over 320 ps, worst 351.7 ps. The global route stage now runs
-  repair_design with a 15% margin before its setup repair and after its hold repair (flow/global_route.tcl), and
-  r18's routed layout is the first to show whether that holds.
+  repair_design with a 15% margin before its setup repair and after its hold repair (flow/global_route.tcl). It
+  found 6 nets at global route, but r18's routed layout, read on the flow's extraction, still has 6 pins over the
+  limit, worst place9838/A at 360.4 ps and egress 1's sram_write_strb[2] register output at 356.8 ps.
 - The reset's fall at the gated pins meets one period of the pin's clock, the bound that the SDC gives with its
   reason, but not the stricter reading of that period less the pin's output delay (563 ps for s pins, 473 ps for m
-  pins): on r18's placement it misses that by 275.2 ps at SS at m1_rready. The reset pin sits in the middle of the
+  pins): on r18's routed layout it misses that by 285.7 ps at SS at m1_rready. The reset pin sits in the middle of the
   north edge, and the path crosses to the gates on the east and west edges.
 - The project's clock check failed at TT on r17's tree estimate (clock pin slew 71.6 ps against 60 ps; r12's routed
   tree read 59.5 ps). It fails on r18's tree estimate too, with 68.5 ps at
