@@ -29,9 +29,8 @@ cts_inputs := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/cts_shift.tcl flow/cts_r
 global_route_inputs := $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/global_route_hold.tcl flow/global_route_report.tcl \
   flow/noc_slice/repair_settings.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 route_inputs := $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETTINGS)
-eco_inputs := $(FLOW_BUILD)/route.odb flow/eco_setup.tcl flow/eco_slack.tcl flow/eco.tcl flow/eco_neighbours.tcl \
-  flow/eco_route.tcl flow/eco_report.tcl flow/extract.tcl flow/noc_slice/eco_settings.tcl \
-  $(FLOW_SETTINGS) $(FLOW_SDC)
+eco_inputs := $(FLOW_BUILD)/route.odb flow/eco_setup.tcl flow/eco_report.tcl flow/extract.tcl $(FLOW_SETTINGS) \
+  $(FLOW_SDC)
 # FINISH_FROM=route finishes the routed database without the ECO
 FINISH_FROM ?= eco
 finish_inputs := $(FLOW_BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_SETTINGS)
@@ -108,37 +107,21 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.md5
 	flow/route_memory.sh
 	$(call flow_run,route,env $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) $(if $(ROUTE_PASSES),ROUTE_PASSES=$(ROUTE_PASSES)) $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) $(if $(ROUTE_DEADLINE),ROUTE_DEADLINE=$(ROUTE_DEADLINE)) $(if $(ROUTE_STEPS),ROUTE_STEPS="$(ROUTE_STEPS)") openroad -no_init -exit flow/route.tcl)
 
-# repair on the routed database: extraction in a session of its own, then setup by flavour swaps on the slow corner
-# alone (flow/eco_setup.tcl), which move no pin and keep every wire and the extraction, and timing at each corner and
-# mode. Closure inserts no cell after routing: timing is repaired on the global route (flow/global_route.tcl).
-# ECO_HOLD=1 adds the cell-inserting path, kept for late functional changes: endpoint slack one corner and mode a
-# session (flow/eco_slack.tcl), delay buffers at the pins of the endpoints under the hold target (flow/eco.tcl), the
-# router on the changed nets alone (flow/eco_route.tcl) and a fresh extraction. It is not part of the stage's stamp.
-# The ECO's sessions that repair run on glibc's allocator: on jemalloc, a session that read r10's routed database
-# crashed in the global router on a power via, and another wrote a database whose power wiring had lost a quarter of
-# its DEF lines and whose bounding box reached 1.1 m. The router's session runs no global router and uses jemalloc
-# like the route stage.
-ECO_HOLD ?= 0
-ECO_SLACK_VIEWS := func:ff shift:ff func:ss shift:ss
+# repair on the routed database: extraction in a session of its own, then setup and slew by flavour swaps on the
+# slow corner alone (flow/eco_setup.tcl), which move no pin and keep every wire and the extraction, and timing at each
+# corner and mode. Closure inserts no cell after routing: timing is repaired on the global route
+# (flow/global_route.tcl). The hold ECO that inserts cells on the routed database (flow/eco_slack.tcl, eco.tcl,
+# eco_neighbours.tcl, eco_route.tcl and flow/noc_slice/eco_settings.tcl) is not part of the build; the README names
+# the commit at which `make eco ECO_HOLD=1` runs it. The ECO's sessions run on glibc's allocator: on jemalloc, a
+# session that read r10's routed database crashed in the global router on a power via, and another wrote a database
+# whose power wiring had lost a quarter of its DEF lines.
 ECO_REPORTS := func:ss func:tt func:ff shift:ss shift:ff
 
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.md5
 	$(call flow_run,extract,env EXTRACT_STAGE=route openroad -no_init -exit flow/extract.tcl)
 	$(call flow_run,eco_setup,openroad -no_init -exit flow/eco_setup.tcl)
-ifeq ($(ECO_HOLD),1)
-	@for view in $(ECO_SLACK_VIEWS); do \
-	  MODE=$${view%:*} CORNER=$${view#*:} openroad -no_init -exit flow/eco_slack.tcl \
-	    > $(FLOW_LOGS)/eco_slack_$${view%:*}_$${view#*:}.log 2>&1 & \
-	done; wait; cat $(FLOW_LOGS)/eco_slack_*.log | grep "^eco slack " > $(FLOW_LOGS)/eco_slack.txt; \
-	  cat $(FLOW_LOGS)/eco_slack.txt; test $$(wc -l < $(FLOW_LOGS)/eco_slack.txt) -eq $(words $(ECO_SLACK_VIEWS))
-	$(call flow_run,eco,openroad -no_init -exit flow/eco.tcl)
-	flow/route_memory.sh
-	$(call flow_run,eco_route,env $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) openroad -no_init -exit flow/eco_route.tcl)
-	$(call flow_run,eco_extract,env EXTRACT_STAGE=eco openroad -no_init -exit flow/extract.tcl)
-else
 	cp $(FLOW_BUILD)/eco_setup.odb $(FLOW_BUILD)/eco.odb
 	cp $(FLOW_BUILD)/route.spef $(FLOW_BUILD)/eco.spef
-endif
 	@for view in $(ECO_REPORTS); do \
 	  MODE=$${view%:*} CORNER=$${view#*:} openroad -no_init -exit flow/eco_report.tcl \
 	    > $(FLOW_LOGS)/eco_$${view%:*}_$${view#*:}.log 2>&1 & \
