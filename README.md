@@ -11,30 +11,26 @@ write grouping. The block holds 14 fakeregfile_128x64 memories: two per reorder 
 
 ## Status
 
-Two revisions are built in one outline. The base revision is the RTL of commit a39952f (RTL freeze) with the reset
-mend of commit 1f8ef12. The final revision adds a token-bucket bandwidth regulator for each port and direction
-(doc/spec.rst, "Final revision"), as the patch eco/regulator.patch, and is built by the same stage scripts in its own
-build folder.
+Two revisions are built in one outline. The base revision is the RTL of commit 1f8ef12. The final revision adds a
+token-bucket bandwidth regulator for each port and direction (doc/spec.rst, "Final revision") as the patch
+eco/regulator.patch, and is built by the same stage scripts in its own build folder.
 
-The reset mend came after RTL freeze, from two failing tests. The six pin-gate synchronizers (rtl/noc_gate_sync.sv)
-are now cleared straight from noc_rst_n, so every gated valid and ready pin falls with the reset pin before any clock
-edge. From some power-up states up to 8 of the 30 pins used to stay high until the first noc_clk edge. An APB access
-cut by a noc_clk reset now ends with PSLVERR without a noc_clk edge, where it used to wait for noc_clk. Both
-revisions carry the change.
+Neither revision is signed off. The base's layout is r18c (runs/r18 and runs/r18c): routed to no violation, with
+setup and slew repaired by flavour swaps on the routed database. Its whole sign-off run passed 26 checks, among them
+slack at every corner and mode, DRC, LVS, routing, IR drop, equivalence and the gate-level runs, and failed one item
+of its own: clock pin slew at TT, 106.45 ps against 60 ps on the 15 registers of one leaf net whose buffer stands
+across an SRAM from them. That item is the one row of `signoff/pending` for the base, so the next whole run on this
+layout is to end SIGNOFF OPEN, not PASS.
 
-Neither revision of the mended RTL is signed off. The base was rebuilt from synthesis as run r18 (runs/r18), with a
-slew and capacitance repair on the global route and the gate synchronizers placed beside their pin gates. r18 routed
-to no violation in five passes (152 minutes), and after 256 flavour swaps the flow's timing meets setup and hold at
-SS, TT and FF in both modes (func: setup +10.3 ps at SS, hold +3.5 ps at FF). Slew at SS on the flow's extraction
-still fails on 6 pins (worst 360.4 ps against 320 ps). r18 has had no sign-off run. The layouts of the previous RTL are r17
-for the base and f01 for the final revision, and rows of the table that name them or older runs are of the previous
-RTL. r17 routed to no violation and
-met the flow's timing at SS, TT and FF in both modes. Its sign-off run passed every slack item and failed electrical
-on slew at SS (6 pins, worst 351.7 ps against 320 ps), and its routing, clocks and ir checks had not ended.
+The final revision's layout is f03 (runs/f03): routed to no violation and finished, with setup met at SS after the
+flavour swaps. The flow's timing misses hold at FF in func by 5.6 ps on 3 endpoints in row 3's port. Its sign-off
+run was started on the finished database and had not ended at this commit; the checks that had ended all passed
+(runs/f03).
 
-The outline is frozen at a 243.0 x 267.3 um core (1.1 tall to 1 wide) in a die of 245.7 x 270.0 um, 66,339 um2,
-within the locked goal of 66,340 um2. Later RTL changes to the base need a reason from a report, a review or a
-failing test.
+The figures below come from the runs that each row names: the RTL checks at commit 90e9209, and the layouts r18c
+and f03 on the stage scripts of commit 32e8716. The outline is frozen at a 243.0 x 267.3 um core (1.1 tall to 1 wide) in a die of 245.7 x 270.0
+um, 66,339 um2, within the locked goal of 66,340 um2. Later RTL changes to the base need a reason from a report, a
+review or a failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -44,80 +40,80 @@ failing test.
 | request latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
 | response latency, farthest pair | at most 8 cycles | 7 | bench, test=latency |
 | coverage, lines and branches | at least 90% | 100% and 100% (final revision 100% and 100%) | signoff coverage, make verify and final-verify at commit 90e9209 |
-| mutants caught, all and control | 85% and 70% | base 100% and 90% on the default draw at commit 90e9209 (second draw 100% and 90% on the previous RTL, runs/v06); final revision 100% and 90% on the default draw at commit 90e9209 | signoff mutants |
+| mutants caught, all and control | 85% and 70% | base 100% and 90% on the default draw (r18c sign-off run; make verify at commit 90e9209); final revision 100% and 90% on the default draw at commit 90e9209 | signoff mutants |
 | cells (synthesized) | about 50,000 planned; at most 150,000 (1.5 times the locked 100,000) | 133,192 (final revision 135,272) | synthesis, r18 and CI's synthesis of the final revision at commit 90e9209 |
 | starting utilization | 44% for the base; at most 48% for the final revision | 43.5% (r18); final revision 43.9% (f02) | project's cell check on the placed database |
-| final utilization | at most 48% | 47.3% | sign-off, r12 (r13 adds no cell) |
-| die area | at most 66,340 um2 | 66,339 um2 | sign-off, r12 |
+| final utilization | at most 48% | 47.6% (r18c) | sign-off placement check and project's cell check, r18c |
+| die area | at most 66,340 um2 | 66,339 um2 | sign-off, r18c |
 | setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -4.2 ps on 3 endpoints (r18); final revision -7.5 ps on 12 endpoints (f02) | placement |
-| reset's fall at the 30 gated pins and apb_pready | within one period of the pin's clock (943 ps, 10 ns) | 780.8 ps at SS at s2_awready (r18 routed, func, flow extraction; 547.9 ps at TT, 415.8 ps at FF); 285.7 ps over 943 ps less the output delay at m1_rready; final revision 793.0 ps at SS at s3_rvalid (f02) | make check-reset-paths, r18 |
-| setup at SS, routed | 0 | met in r17's sign-off run (slack check, every corner and mode); flow timing +10.1 ps after 156 flavour swaps (r17); earlier: +10.3 ps after r16's 1,481 flavour swaps, with the slow corner alone (r15 +11.4 ps, r13 +11.2 ps); -3.1 ps on 3 endpoints in r12's sign-off run, from m0_rvalid into egress 0's clock gate enables | flow/eco_setup.tcl and eco_slack.tcl, r16; r12 sign-off run |
-| hold at SS, TT and FF, routed | 0 | met in r17's sign-off run (slack check); flow timing at FF +2.9 ps in func and +6.8 ps in shift (r17); earlier: -16.9 ps at FF in func on 89 endpoints and +5.1 ps in shift (r16; r15 -7.9 and +1.9 ps); r13: -8.4 ps at FF in func on 31 endpoints, met at SS (+17.8 ps) and TT (+4.3 ps), and in shift at SS and FF (+27.9 and +4.3 ps) | flow/eco_slack.tcl and eco_report.tcl, r16; flow/eco_report.tcl, r13 |
-| recovery and removal | 0 | met | r12 sign-off run (func); r11 whole run (shift) |
-| slew, capacitance and port buffers | Liberty's and the SDC's limits; a buffer at every switching port | not met in r17: slew at SS over the limit on 6 pins (351.7 ps against 320 ps); met in r12 | r17 and r12 sign-off runs |
-| port registers around the mean clock arrival | within 47.2 ps at every corner | 43.0 ps at SS on the routed tree | make clock-groups, runs/r12_clock_groups |
-| clock pin slew at TT | at most 60 ps | 59.5 ps | r12 sign-off run |
-| SRAM clock pins against their partner registers | balanced, or early where the timing needs it | 24 to 109 ps early at SS; balancing them opens hold misses into 10 of the 14 SRAMs at FF (to -32 ps) | make clock-groups, runs/r12_clock_groups |
-| SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | project's cell check, r12 |
-| static IR drop per rail | at most 3% | 2.15% at 141 mW | r12 sign-off run |
-| router violations | 0 | 0 after five passes (r18, 152 min; r17 0 after seven) | route stage, r18 |
-| DRC and LVS | clean | clean | r12 sign-off run |
-| final netlist against the RTL | equal | equal, with 80 of 123,672 compare points on random cycles | r12 sign-off run |
-| scan flush and four-state reset test | pass | all 17 chains flushed; no control output unknown after reset | make scan-sim, reset-sim on r12's final netlist |
+| reset's fall at the 30 gated pins and apb_pready | within one period of the pin's clock (943 ps, 10 ns) | 780.8 ps at SS at s2_awready (r18c routed, func, flow extraction; 547.9 ps at TT, 415.8 ps at FF; shift 756.5 ps at SS); 285.7 ps over 943 ps less the output delay at m1_rready; final revision @FINAL_RESET@ | make signoff-reset-paths, r18c; final-signoff-reset-paths, f03 |
+| setup at SS, routed | 0 | met at SS, TT and FF in both modes in r18c's sign-off run (+10.3 ps at SS in func, from g_row[2].u_port.ar_input into its eligible register); final revision +10.3 ps at SS in the flow's timing after 347 flavour swaps (f03) | sign-off slack check, r18c; flow/eco_setup.tcl, f03 |
+| hold at SS, TT and FF, routed | 0 | met in r18c's sign-off run (+3.5 ps at FF in both modes, +15.7 ps at TT, +24.6 ps at SS); final revision not met in the flow's timing: -5.6 ps at FF in func on 3 endpoints in row 3's port (shift +6.5 ps) | sign-off slack check, r18c; flow/eco_report.tcl, f03 |
+| recovery and removal | 0 | met at every corner and mode (removal +22.2 ps at FF in shift, apb_rst_n into u_apb_reset) | sign-off slack check, r18c |
+| slew, capacitance and port buffers | Liberty's and the SDC's limits; a buffer at every switching port | met: worst slew 294.8 ps at SS against 320 ps, after 6 slew swaps on the routed database | sign-off electrical check, r18c |
+| port registers around the mean clock arrival | within 47.2 ps at every corner | 41.6 ps at SS on the routed tree (29.0 ps at TT, 27.4 ps at FF) | project's clock check on the routed database with the flow's extraction, r18c |
+| clock pin slew at TT | at most 60 ps | not met: 106.45 ps on the 15 registers of one leaf net (egress 1's data_low.write_data registers); every other clock pin within the limit | sign-off clocks check, r18c |
+| SRAM clock pins against their partner registers | balanced, or early where the timing needs it | 19.6 to 131.7 ps early at SS; balancing them opens hold misses into 11 of the 14 SRAMs at FF (to -26.0 ps) | make clock-groups on the sign-off extraction, r18c |
+| SLVT share | at most 28% | 0% (the flow maps to RVT and LVT only) | project's cell check, r18c |
+| static IR drop per rail | at most 3% | 2.16% on VDD and 2.13% on VSS, at 143.8 mW | sign-off ir and power checks, r18c |
+| router violations | 0 | 0 after five passes (r18, 152 min); final revision 0 after seven (f03, 190 min) | route stage |
+| DRC and LVS | clean | clean (258 rules; no short, no open of 153,650 nets) | sign-off drc and lvs checks, r18c |
+| final netlist against the RTL | equal | equal: 1,146 outputs, 40,145 registers and 2,044 macro inputs of the final netlist proved against the synthesized netlist (scan_en and test_mode at 0), whose registers the rtl check pairs with the RTL | sign-off equiv and rtl checks, r18c |
+| scan flush and four-state reset test | pass | all 17 chains flushed; no control output unknown after reset | make scan-sim, reset-sim on r18c's final netlist |
 | regulator: demoted, aged and restored grants at the pins | 16, 8 and 8 | 16, 8 and 8 | final revision's bench at commit 90e9209 (make final-verify) |
 | regulator: sub-requests over a window | within one of the specification's count | within one at every setting (48 windows) | final revision's bench with the bucket probes, RTL only (runs/f01; passes in make final-verify at commit 90e9209) |
 
-Closed on the mended RTL: the function, the bench goals on seeds 1 to 12, coverage and mutants, the early sign-off
-checks (the final revision's on its netlist), the floorplan and scan targets, the setup bar at placement,
-utilization, and the reset's fall at the gated pins within one period on r18's placement. Closed on the previous RTL
-only, and to be shown again on r18: in r12's sign-off run routing, DRC, LVS, the final netlist against the RTL, slew
-and capacitance, the clock tree and IR drop, and in r17's setup and hold at every corner and mode.
+Closed: the function, the bench goals on seeds 1 to 12, coverage and mutants, the early sign-off checks (the final
+revision's on its netlist), the floorplan and scan targets, the setup bar at placement, utilization, and the reset's
+fall at the gated pins within one period. On the base's layout r18c, in its sign-off run: routing, DRC, LVS, the final
+netlist against the RTL, the gate-level runs, setup, hold, recovery and removal at every corner and mode, slew and
+capacitance, and IR drop.
 
 Open, each with its row in `signoff/pending` where the sign-off command judges it:
 
-- The mended RTL has no sign-off run in either revision. r18, the base's routed layout, is finished
-  (build/noc_slice/final.odb) and its sign-off run is the next step (runs/r18). The final revision is placed (f02, in runs/r18) and is to be routed after the base, since the
-  router's memory allows one route at a time.
-- Slew at SS (r17's sign-off run, electrical): 6 pins over 320 ps, worst 351.7 ps. The global route stage now runs
-  repair_design with a 15% margin before its setup repair and after its hold repair (flow/global_route.tcl). It
-  found 6 nets at global route, but r18's routed layout, read on the flow's extraction, still has 6 pins over the
-  limit, worst place9838/A at 360.4 ps and egress 1's sram_write_strb[2] register output at 356.8 ps.
+- Clock pin slew at TT on the base (r18c's sign-off run, clocks): 106.45 ps against 60 ps on the 15 registers of
+  egress 1's data_low.write_data leaf. The leaf's buffer stands at (121, 99) um, west of egress 1's data_high SRAM,
+  and its registers at x 151 to 157 um in the channel between data_high and data_low, so the leaf net crosses the
+  SRAM; the buffer's own pin reads 11.8 ps. The same leaf gives the base its worst hold, +3.5 ps at FF into
+  data_low.write_data[36]. Moving the buffer to its registers needs the tree stage or a routed ECO with rerouting;
+  neither is done.
+- The final revision: hold at FF in func misses by 5.6, 2.9 and 1.7 ps on three paths of row 3's port (header to
+  hdr_flit registers) in the flow's timing, from 85 ps of local skew; every cell on them is already RVT, so no
+  flavour swap mends them, and a delay buffer needs the router. Its sign-off run had not ended at this commit; its
+  rows in `signoff/pending` are to be written from that run.
 - The reset's fall at the gated pins meets one period of the pin's clock, the bound that the SDC gives with its
   reason, but not the stricter reading of that period less the pin's output delay (563 ps for s pins, 473 ps for m
-  pins): on r18's routed layout it misses that by 285.7 ps at SS at m1_rready. The reset pin sits in the middle of the
-  north edge, and the path crosses to the gates on the east and west edges.
-- The project's clock check failed at TT on r17's tree estimate (clock pin slew 71.6 ps against 60 ps; r12's routed
-  tree read 59.5 ps). It fails on r18's tree estimate too, with 68.5 ps at
-  g_egress[1].u_egress.g_header_lane[1].header_input.out_data[52]_reg/CLK, and the routed tree is to decide it.
+  pins): on r18c it misses that by 285.7 ps at SS at m1_rready. The reset pin sits in the middle of the north edge,
+  and the path crosses to the gates on the east and west edges.
+- The project's clock check (`make check-clock`) reads the tree stage's placement estimate and fails on r18's tree at
+  SS (a port register 47.2 ps off the mean, at the limit) and at TT (clock pin slew 68.5 ps). On the routed database
+  with the flow's extraction it passes at SS and FF and fails at TT on the leaf above.
 - Repeatable rebuilds: flow/canonical_nets.py (commit 3bddc7a) fixes the numbering of synthesis's mapped nets, and
   floorplan, power grid, tree and global route stage then repeat exactly. Whether global placement repeats on a
   fixed netlist is not yet shown.
 - The tree builder's level balancing (-balance_levels) is obsolete in this OpenROAD and builds the same tree; no
   other balancing was tried (runs/r17).
-- The wall time of `make signoff` from a clean checkout was not measured; it is expected to exceed the 5-hour aim,
-  mostly in detailed routing (164 minutes in r17).
-- scan_en and test_mode have no buffer trees of their own. On r12 placement repair put scan_en's 41,086 loads behind
-  767 buffers and inverters, at most 41 deep. In shift mode with scan_en free, its worst setup slack is 1,357 ps at
-  SS and its worst hold slack 15.7 ps at FF (runs/r13). A tree of its own changes placement and every later stage.
+- The wall time of `make signoff` from a clean checkout was not measured; it is expected to exceed the 5-hour aim.
+  Detailed routing took 152 minutes in r18 and 190 in f03, and r18c's whole sign-off run took 12,610 s (3.5 hours)
+  on 6 jobs beside f03's router; the routing check ended last.
+- scan_en and test_mode have no buffer trees of their own: placement repair buffers them like any other net, and
+  shift mode meets setup and hold in r18c's sign-off run. A tree of its own changes placement and every later stage.
 - The route stage needs about 48 GB. `flow/route_memory.sh` adds a swap file under /var/cache before routing where
   memory and swap fall short of 60 GB. The router's peak did not move with its thread count (41.7 to 47.8 GB on 8 to
-  14 threads in r07 to r12; 47.8 GB on 12 threads in r15 to r17), and this OpenROAD gives no command to set its batch
+  14 threads in r07 to r12; 47.8 GB on 12 threads in r15 to r18, 46.3 GB in f03), and this OpenROAD gives no command to set its batch
   size; the worker size was not tried.
 - The synthesized design has 133,192 cells, 2.7 times the planned 50,000 (runs/r01 has the count by unit). It is
   within the sign-off bar of 1.5 times the locked 100,000.
 - On the default draw two base mutants survive, each with its reason in runs/v01, and runs/v04 traces them again:
   rtl/noc_reorder.sv line 452 (a slot's written bit) and rtl/noc_apb_bridge.sv line 128 (the launch condition of
   the held write data). Each changes a value only under stimulus that the interface rules exclude (a fifth R beat
-  for one ID, PWDATA that changes within an APB access), so neither has a test. The second draw's survivors are given
-  in runs/v03, on the previous RTL.
+  for one ID, PWDATA that changes within an APB access), so neither has a test.
 - The bench switches its assertions off from the start of power-on until four apb_clk cycles after both resets
   fall, because from a random power-up state a unit can leave reset at the first noc_clk edge. The power-up check of
   the gated pins runs in that time, and every other check after it.
 - The read goal's round trip is the one that the controllers present (FIGURE read_round_trip_cycles, 127 cycles at
   most). With every read slot busy, a slot is held 192 cycles on average and up to 570 cycles in the run, because it
   also waits at the R outputs and behind the earlier slots of its ID.
-- The release check (after each noc_clk edge up to the fourth) and the check after a fall under traffic pass on the
-  previous RTL too, so only the power-up check and the cut APB accesses tell the two RTLs apart.
 - scripts/check_floorplan.tcl knows cells by master name (BUF, HB and INV on the scan path, ICG on the clock path,
   DFFASRHQN and the stage's instance name for the synchronizers), takes each clock's even share of chain length from
   the database, and does not check chain order or polarity. scripts/check_reset_paths.tcl takes its database as a
@@ -155,7 +151,7 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `eco`, `finish` | the flow stages; each writes `build/noc_slice/STAGE.odb` (the last `final.odb`, `final.def`, `final.v` and `final.gds`) and restarts only when its inputs' content changes. `ROUTE_PASSES=N` stops the router after N passes, `ROUTE_THREADS` sets its threads, `ROUTE_DEADLINE` (seconds since 1970) starts no pass that would end after it, `ROUTE_STEPS` picks passes of the router's schedule by index (default r12's `0 1 3 4 5 6 7 8 9` on 12 threads, `all` for the router's own schedule), `ECO_HOLD=1` adds the cell-inserting hold repair kept for late functional changes (by default the ECO only swaps flavours for setup and keeps every wire; timing is repaired on the global route), and `FINISH_FROM=route` finishes the routed database without the ECO. The route stage first runs `flow/route_memory.sh` |
+| `make synth`, `floorplan`, `pdn`, `global_place`, `place`, `cts`, `global_route`, `route`, `eco`, `finish` | the flow stages (the `eco` stage swaps flavours on the routed database for setup and slew and keeps every wire; timing is repaired on the global route); each writes `build/noc_slice/STAGE.odb` (the last `final.odb`, `final.def`, `final.v` and `final.gds`) and restarts only when its inputs' content changes. `ROUTE_PASSES=N` stops the router after N passes, `ROUTE_THREADS` sets its threads, `ROUTE_DEADLINE` (seconds since 1970) starts no pass that would end after it, `ROUTE_STEPS` picks passes of the router's schedule by index (default r12's `0 1 3 4 5 6 7 8 9` on 12 threads, `all` for the router's own schedule), and `FINISH_FROM=route` finishes the routed database without the ECO. The route stage first runs `flow/route_memory.sh` |
 | `make` | the hand-off views of the routed block in `build/noc_slice/views` (LEF, Liberty and SPEF for SS, TT and FF, netlist, SDC for each mode, and the pin order file noc_slice_pins.txt with each pin's edge, position and layer), then the final revision's |
 | `make final-TARGET` | any target above for the final revision (final-place, final-finish, final-views, ...), in `build/noc_slice_final`, after `make final-source` applies `eco/regulator.patch` to copies of `rtl/` and `tb/`; `make final-bench` and `final-verify` run its RTL checks, and `make signoff-final` its whole sign-off |
 | `make check-revisions` | the two revisions' macros (name, master, location, orientation) and pin shapes, outline and core, compared on the final databases (floorplans with `REVISION_DB_BASE` and `REVISION_DB_FINAL`); `check-revisions-bad` shows it failing on a moved SRAM |
@@ -167,6 +163,11 @@ Other targets:
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make picture`, `final_picture`, `layout_picture` | pictures of the placed or the finished design; `layout_picture` draws the README's (macros and cells by unit, no routing; needs ImageMagick) |
 | `make model` | the two Murphi models in `model/` (outside CI, about five minutes) |
+
+Kept outside the build: the hold ECO that inserts delay buffers on the routed database and reroutes the changed
+nets (`flow/eco_slack.tcl`, `flow/eco.tcl`, `flow/eco_neighbours.tcl`, `flow/eco_route.tcl` and
+`flow/noc_slice/eco_settings.tcl`). No current layout needs it, and neither the stages nor CI run it. It runs by
+`make eco ECO_HOLD=1` at commit 1e6e63b, the last commit whose eco stage has that option.
 
 ## Tools
 
