@@ -51,3 +51,29 @@ to hdr_flit[68], [80] and [74]_reg (-5.6, -2.9 and -1.7 ps). The capture clock a
 clock at 221.7 ps, 85 ps of local skew, which the data path of a flop, a BUFx2 and an OAI21 (79.5 ps) does not
 cover. The swaps cannot mend it: every cell on those paths is already R, the slowest flavour the flow uses. A hold
 buffer needs the router again, which the eco stage no longer runs (runs/r18c); the miss stays open.
+
+Sign-off run and checks, as far as they had run
+-----------------------------------------------
+
+`signoff run signoff/noc_slice_final.toml -j 8 --out build/signoff/noc_slice_final` was started at 18:40 UTC on the
+finished database (no --record: runs/signoff.csv holds the base's figures). At 19:30 UTC these checks had ended,
+all passing: lock, design, size, structure, bench, coverage, equiv, frozen (4 items: outline, ports and pins against
+the base's floorplan), placement, gatesim (24 of 24), mutants, grid, rtl, crossings and power. The timing checks
+(parasitics, corners, slack, clocks, electrical), drc, lvs, routing, macros and ir had not ended, so f03 has no
+verdict, and signoff/pending has no row for it yet.
+
+The project's checks (`make -k` of final-views and the final revision's check targets, beside the sign-off run),
+as far as they had run at 19:30 UTC:
+
+- final-views: written.
+- final-check-floorplan passes (43.9%; 40,444 noc_clk flops in chains of 2,527 and 2,528, 59 on apb_clk), and its
+  damaged copy's 11 faults are all named.
+- final-check-clock on the tree stage's estimate fails at SS (g_row[0].u_port.entry_hash[1][48]_reg 49.7 ps off
+  the port registers' mean, over 47.2 ps) and at TT (clock pin slew 70.8 ps at
+  g_egress[1].u_egress.g_header_lane[0].header_input.out_data[51]_reg/CLK), and passes at FF; the bad copy fails.
+- final-check-cells passes (47.9% of the core, limit 48%; 0.0% SLVT), and its bad copy fails.
+- final-scan-sim flushes all 17 chains, and the broken netlist fails.
+- final-reset-sim passes, and the netlist with a cut reset fails.
+- final-signoff-reset-paths at SS in func: 31 of 31 paths, worst s3_rvalid at 827.9 ps (slack 115.1 ps against
+  943 ps; 294.6 ps over the period less the output delay at m0_awvalid). The other corners and modes, and
+  check-revisions, had not run.

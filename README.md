@@ -24,7 +24,7 @@ layout is to end SIGNOFF OPEN, not PASS.
 
 The final revision's layout is f03 (runs/f03): routed to no violation and finished, with setup met at SS after the
 flavour swaps. The flow's timing misses hold at FF in func by 5.6 ps on 3 endpoints in row 3's port. Its sign-off
-run was started on the finished database and had not ended at this commit; the checks that had ended all passed
+run was started on the finished database and had not ended at this commit; the 15 sign-off checks that had ended all passed
 (runs/f03).
 
 The figures below come from the runs that each row names: the RTL checks at commit 90e9209, and the layouts r18c
@@ -46,7 +46,7 @@ review or a failing test.
 | final utilization | at most 48% | 47.6% (r18c) | sign-off placement check and project's cell check, r18c |
 | die area | at most 66,340 um2 | 66,339 um2 | sign-off, r18c |
 | setup WNS at SS, placed, ideal clocks | no worse than -47 ps at this stage | -4.2 ps on 3 endpoints (r18); final revision -7.5 ps on 12 endpoints (f02) | placement |
-| reset's fall at the 30 gated pins and apb_pready | within one period of the pin's clock (943 ps, 10 ns) | 780.8 ps at SS at s2_awready (r18c routed, func, flow extraction; 547.9 ps at TT, 415.8 ps at FF; shift 756.5 ps at SS); 285.7 ps over 943 ps less the output delay at m1_rready; final revision @FINAL_RESET@ | make signoff-reset-paths, r18c; final-signoff-reset-paths, f03 |
+| reset's fall at the 30 gated pins and apb_pready | within one period of the pin's clock (943 ps, 10 ns) | 780.8 ps at SS at s2_awready (r18c routed, func, flow extraction; 547.9 ps at TT, 415.8 ps at FF; shift 756.5 ps at SS); 285.7 ps over 943 ps less the output delay at m1_rready; final revision 827.9 ps at SS at s3_rvalid (f03 routed, func; 294.6 ps over the stricter reading at m0_awvalid) | make signoff-reset-paths, r18c; final-signoff-reset-paths, f03 |
 | setup at SS, routed | 0 | met at SS, TT and FF in both modes in r18c's sign-off run (+10.3 ps at SS in func, from g_row[2].u_port.ar_input into its eligible register); final revision +10.3 ps at SS in the flow's timing after 347 flavour swaps (f03) | sign-off slack check, r18c; flow/eco_setup.tcl, f03 |
 | hold at SS, TT and FF, routed | 0 | met in r18c's sign-off run (+3.5 ps at FF in both modes, +15.7 ps at TT, +24.6 ps at SS); final revision not met in the flow's timing: -5.6 ps at FF in func on 3 endpoints in row 3's port (shift +6.5 ps) | sign-off slack check, r18c; flow/eco_report.tcl, f03 |
 | recovery and removal | 0 | met at every corner and mode (removal +22.2 ps at FF in shift, apb_rst_n into u_apb_reset) | sign-off slack check, r18c |
