@@ -29,8 +29,8 @@ cts_inputs := $(FLOW_BUILD)/place.odb flow/cts.tcl flow/cts_shift.tcl flow/cts_r
 global_route_inputs := $(FLOW_BUILD)/cts.odb flow/global_route.tcl flow/global_route_hold.tcl flow/global_route_report.tcl \
   flow/noc_slice/repair_settings.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 route_inputs := $(FLOW_BUILD)/global_route.odb flow/route.tcl $(FLOW_SETTINGS)
-eco_inputs := $(FLOW_BUILD)/route.odb flow/eco_setup.tcl flow/eco_report.tcl flow/extract.tcl $(FLOW_SETTINGS) \
-  $(FLOW_SDC)
+eco_inputs := $(FLOW_BUILD)/route.odb flow/eco_setup.tcl flow/eco_clock.tcl flow/eco_report.tcl flow/extract.tcl \
+  $(FLOW_SETTINGS) $(FLOW_SDC)
 # FINISH_FROM=route finishes the routed database without the ECO
 FINISH_FROM ?= eco
 finish_inputs := $(FLOW_BUILD)/$(FINISH_FROM).odb flow/finish.tcl $(FLOW_SETTINGS)
@@ -108,7 +108,8 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.md5
 	$(call flow_run,route,env $(if $(ROUTE_ALLOCATOR),LD_PRELOAD=$(ROUTE_ALLOCATOR)) $(if $(ROUTE_PASSES),ROUTE_PASSES=$(ROUTE_PASSES)) $(if $(ROUTE_THREADS),ROUTE_THREADS=$(ROUTE_THREADS)) $(if $(ROUTE_DEADLINE),ROUTE_DEADLINE=$(ROUTE_DEADLINE)) $(if $(ROUTE_STEPS),ROUTE_STEPS="$(ROUTE_STEPS)") openroad -no_init -exit flow/route.tcl)
 
 # repair on the routed database: extraction in a session of its own, then setup and slew by flavour swaps on the
-# slow corner alone (flow/eco_setup.tcl), which move no pin and keep every wire and the extraction, and timing at each
+# slow corner alone (flow/eco_setup.tcl), which move no pin and keep every wire and the extraction, then hold at the
+# fast corner by flavour swaps in the clock tree (flow/eco_clock.tcl, the same kind of swap), and timing at each
 # corner and mode. Closure inserts no cell after routing: timing is repaired on the global route
 # (flow/global_route.tcl). The hold ECO that inserts cells on the routed database (flow/eco_slack.tcl, eco.tcl,
 # eco_neighbours.tcl, eco_route.tcl and flow/noc_slice/eco_settings.tcl) is not part of the build; the README names
@@ -120,7 +121,9 @@ ECO_REPORTS := func:ss func:tt func:ff shift:ss shift:ff
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.md5
 	$(call flow_run,extract,env EXTRACT_STAGE=route openroad -no_init -exit flow/extract.tcl)
 	$(call flow_run,eco_setup,openroad -no_init -exit flow/eco_setup.tcl)
-	cp $(FLOW_BUILD)/eco_setup.odb $(FLOW_BUILD)/eco.odb
+	$(call flow_run,eco_clock_ss,env ECO_CLOCK_CORNER=ss openroad -no_init -exit flow/eco_clock.tcl)
+	$(call flow_run,eco_clock,env ECO_CLOCK_CORNER=ff openroad -no_init -exit flow/eco_clock.tcl)
+	cp $(FLOW_BUILD)/eco_clock.odb $(FLOW_BUILD)/eco.odb
 	cp $(FLOW_BUILD)/route.spef $(FLOW_BUILD)/eco.spef
 	@for view in $(ECO_REPORTS); do \
 	  MODE=$${view%:*} CORNER=$${view#*:} openroad -no_init -exit flow/eco_report.tcl \
