@@ -41,3 +41,4 @@ f02,ee53214,place,243.0x267.3,43.9,135272,-7.5,,28.1,,,,final revision on the me
 r18b,ee53214,eco,243.0x267.3,43.5,133192,10.3,,3.5,0,0,,r18 routed: 0 violations after five passes (152 min; peak 47.8 GB); routed -12.7 ps at SS on 12 endpoints; 256 flavour swaps; flow timing met at SS TT FF in both modes; slew at SS 6 pins over 320 ps (worst 360.4 ps) on the flow extraction; reset fall 780.8 ps at SS; no sign-off run; see r18
 r18c,32e8716,sign-off,243.0x267.3,47.6,133192,10.3,,3.5,0,0,26678,r18's routed database with 6 slew swaps on the eco stage (1e6e63b); whole sign-off run (12610 s on 6 jobs): 26 checks passed; clocks failed on clock pin slew at TT (106.45 ps on 15 registers of one leaf net across an SRAM); electrical failed only on the stale slew row of signoff/pending; setup and hold met at every corner and mode; IR 2.16%; 143.8 mW; see r18c
 f03,32e8716,eco,243.0x267.3,,135272,10.3,,-5.6,0,0,,final revision from f02: router 0 violations after seven passes (190 min; peak 46.3 GB); routed -11.8 ps at SS; 347 setup swaps and 2 slew swaps; flow hold at FF in func -5.6 ps on 3 endpoints in row 3's port; sign-off run not ended at the record; see f03
+r18d,bf43060,sign-off,243.0x267.3,47.6,133192,10.3,,3.5,0,0,26678,r18c's finished database again; whole sign-off run (12551 s on 6 jobs beside f04's) with the pending list of c53b5d6: SIGNOFF OPEN; 27 checks passed; clocks open on clock pin slew at TT (106.45 ps on 15 registers of one leaf net across an SRAM); every figure equal to r18c's; see r18d
