@@ -42,3 +42,4 @@ r18b,ee53214,eco,243.0x267.3,43.5,133192,10.3,,3.5,0,0,,r18 routed: 0 violations
 r18c,32e8716,sign-off,243.0x267.3,47.6,133192,10.3,,3.5,0,0,26678,r18's routed database with 6 slew swaps on the eco stage (1e6e63b); whole sign-off run (12610 s on 6 jobs): 26 checks passed; clocks failed on clock pin slew at TT (106.45 ps on 15 registers of one leaf net across an SRAM); electrical failed only on the stale slew row of signoff/pending; setup and hold met at every corner and mode; IR 2.16%; 143.8 mW; see r18c
 f03,32e8716,eco,243.0x267.3,,135272,10.3,,-5.6,0,0,,final revision from f02: router 0 violations after seven passes (190 min; peak 46.3 GB); routed -11.8 ps at SS; 347 setup swaps and 2 slew swaps; flow hold at FF in func -5.6 ps on 3 endpoints in row 3's port; sign-off run not ended at the record; see f03
 r18d,bf43060,sign-off,243.0x267.3,47.6,133192,10.3,,3.5,0,0,26678,r18c's finished database again; whole sign-off run (12551 s on 6 jobs beside f04's) with the pending list of c53b5d6: SIGNOFF OPEN; 27 checks passed; clocks open on clock pin slew at TT (106.45 ps on 15 registers of one leaf net across an SRAM); every figure equal to r18c's; see r18d
+f04,bf43060,sign-off,243.0x267.3,47.9,135272,10.3,,3.3,0,0,,f03's routed database; eco stage rerun with the clock swap step: 8 clock cells swapped (7 BUFx12f L to R on launch branches, 1 ICGx1 R to L on a capture branch); flow hold at FF in func -5.6 to +3.3 ps; setup +10.3 ps at SS; whole sign-off run (13162 s on 8 jobs): SIGNOFF FAIL; 28 checks passed; clocks failed on clock pin slew at TT (73.2 ps on 21 registers of two leaf nets; pending) and port registers at SS (51.5 ps against 47.15 ps on 23 of 3749; not pending before the run); record failed (run without --record); setup +10.3 ps SS; hold +3.3 ps FF; IR 2.16%; 144.5 mW; see f04
